@@ -119,6 +119,11 @@ set column_slots {
   D {L1_3 L1_4 L1_5 OR_1}
 }
 
+# Stacked macros stand 0.432 um (nine M4 pitches) apart. Abutted, the read pin one M4 pitch above
+# a macro's bottom edge (rd_out[0]) could only be reached within M4 spacing of the macro below,
+# which left 8 routing violations in run route_r7.
+set stack_gap 0.432
+
 # Fill macros take the first column with room below its stack, else the north end of the west bay
 set fill_preference {
   LB_2 {A B C D}
@@ -133,7 +138,7 @@ foreach {slot preference} $fill_preference {
     }
     set stack 0.0
     foreach stacked [dict get $column_slots $column] {
-      set stack [expr {$stack + [lindex [macro_size [dict get $macros $stacked]] 1]}]
+      set stack [expr {$stack + [lindex [macro_size [dict get $macros $stacked]] 1] + $stack_gap}]
     }
     if {$stack + $fill_height <= $height} {
       dict set column_fill $column $slot
@@ -153,17 +158,17 @@ foreach {column stacked_slots} $column_slots {
     set top_group [lrange $stacked_slots 0 1]
     set bottom_group [lrange $stacked_slots 2 end]
   }
-  set y $core_uy
+  set y [expr {$core_uy + $stack_gap}]
   foreach slot $top_group {
     set inst [dict get $macros $slot]
-    set y [expr {$y - [lindex [macro_size $inst] 1]}]
+    set y [expr {$y - $stack_gap - [lindex [macro_size $inst] 1]}]
     put_macro $inst $x $y $orientation
   }
   set y $core_ly
   foreach slot [lreverse $bottom_group] {
     set inst [dict get $macros $slot]
     put_macro $inst $x $y $orientation
-    set y [expr {$y + [lindex [macro_size $inst] 1]}]
+    set y [expr {$y + [lindex [macro_size $inst] 1] + $stack_gap}]
   }
 
   if {[dict exists $column_fill $column]} {
@@ -173,14 +178,14 @@ foreach {column stacked_slots} $column_slots {
 }
 
 set west_bay_x [expr {$core_lx + $column_width}]
-set fill_y $core_uy
+set fill_y [expr {$core_uy + $stack_gap}]
 foreach {slot preference} $fill_preference {
   if {$slot in [dict values $column_fill]} {
     continue
   }
   set inst [dict get $macros $slot]
   lassign [macro_size $inst] fill_width fill_height
-  set fill_y [expr {$fill_y - $fill_height}]
+  set fill_y [expr {$fill_y - $stack_gap - $fill_height}]
   set fill_x [expr {0.432 * round(($west_bay_x + ($west_bay - $fill_width) / 2.0) / 0.432)}]
   place_macro -macro_name [$inst getName] -location [list $fill_x $fill_y] -orientation R0
   $inst setPlacementStatus FIRM
