@@ -8,6 +8,22 @@ export TMPDIR ?= /tmp
 
 RTL_FILES = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
+# Content stamps
+# A stage depends on what its scripts and settings contain, not on their dates. A fresh checkout
+# gives every file a new date while the build folder can outlive it, and a stage must then run
+# again only where the content changed. A stamp is rewritten only when its checksums change.
+STAMP_DIR = $(BUILD)/stamps
+stamp = $(STAMP_DIR)/$(1).sum
+
+define stamp_rule
+$(STAMP_DIR)/$(1).sum: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) && echo '$(3)'; } > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+.PHONY: FORCE
+
 .PHONY: all tech synth floorplan place cts route finish views bench xcheck ci signoff clean
 
 all: finish

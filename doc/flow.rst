@@ -14,7 +14,13 @@ Stages and checkpoints
 
 Every stage writes its checkpoint into ``$(BUILD)``, and make rebuilds a
 stage only when its checkpoint is older than its inputs, so a run can be
-stopped after any stage and picked up from there.
+stopped after any stage and picked up from there. A stage's scripts and
+settings (thread count, repair switches) enter through a content stamp in
+``$(BUILD)/stamps``, which is rewritten only when their checksums change. A
+fresh checkout gives every file a new date, so with a build folder that
+outlives the checkout (``build`` linked to a cache folder) only the stages
+whose inputs really changed run again. ``make -n`` cannot run the stamps and
+therefore lists every stage.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@
 PNR_DIR = $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/synth/bouzouki.v
 PNR_SDC ?= flow/constraints/bouzouki.sdc
-PNR_COMMON = flow/scripts/session.tcl flow/tech/rc.tcl $(TECH_OUTPUTS)
+PNR_COMMON = flow/scripts/session.tcl flow/tech/rc.tcl
 
 # Instances whose paths global placement and setup repair leave out, for a netlist in which a
 # unit misses the period by a nanosecond or more (emission and planar_unit before commit bb97d7b)
@@ -34,40 +34,49 @@ route: $(PNR_DIR)/5_2_route.odb
 eco: $(PNR_DIR)/5_3_eco.odb
 finish: $(PNR_DIR)/6_final.gds
 
-$(PNR_DIR)/2_floorplan.odb: $(PNR_NETLIST) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl $(PNR_COMMON)
+$(eval $(call stamp_rule,floorplan,flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl $(PNR_COMMON),$(PNR_THREADS)))
+$(PNR_DIR)/2_floorplan.odb: $(PNR_NETLIST) $(TECH_OUTPUTS) $(call stamp,floorplan) $(TECH_OUTPUTS)
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(PNR_DIR)/2_floorplan.log flow/scripts/floorplan.tcl
 
-$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_floorplan.odb flow/scripts/pdn.tcl $(PNR_COMMON)
+$(eval $(call stamp_rule,pdn,flow/scripts/pdn.tcl $(PNR_COMMON),$(PNR_THREADS)))
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_floorplan.odb $(call stamp,pdn) $(TECH_OUTPUTS)
 	$(OPENROAD) -log $(PNR_DIR)/2_pdn.log flow/scripts/pdn.tcl
 
-$(PNR_DIR)/3_1_global.odb: $(PNR_DIR)/2_pdn.odb flow/scripts/global_place.tcl $(PNR_SDC) $(PNR_COMMON)
+$(eval $(call stamp_rule,global_place,flow/scripts/global_place.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS) $(PNR_QUICK) $(PNR_REPAIR_SKIP)))
+$(PNR_DIR)/3_1_global.odb: $(PNR_DIR)/2_pdn.odb $(call stamp,global_place) $(TECH_OUTPUTS)
 	$(OPENROAD) -log $(PNR_DIR)/3_1_global.log flow/scripts/global_place.tcl
 
-$(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_1_global.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON)
+$(eval $(call stamp_rule,place,flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS) $(PNR_QUICK) $(PNR_REPAIR_SKIP)))
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_1_global.odb $(call stamp,place) $(TECH_OUTPUTS)
 	$(OPENROAD) -log $(PNR_DIR)/3_place.log flow/scripts/place.tcl
 
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_balance.tcl \
-		flow/scripts/cts_pclk.tcl flow/scripts/hold_keepout.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON)
+$(eval $(call stamp_rule,cts,flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_balance.tcl flow/scripts/cts_pclk.tcl flow/scripts/hold_keepout.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS) $(PNR_REPAIR_SKIP)))
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(call stamp,cts) $(TECH_OUTPUTS)
 	$(OPENROAD) -log $(PNR_DIR)/4_cts.log flow/scripts/cts.tcl
 
-$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb flow/scripts/global_route.tcl flow/scripts/hold_keepout.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON)
+$(eval $(call stamp_rule,global_route,flow/scripts/global_route.tcl flow/scripts/hold_keepout.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS) $(PNR_GRT_REPAIR) $(PNR_REPAIR_SKIP)))
+$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb $(call stamp,global_route) $(TECH_OUTPUTS)
 	$(OPENROAD) -log $(PNR_DIR)/5_1_grt.log flow/scripts/global_route.tcl
 
-$(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_grt.odb flow/scripts/route.tcl $(PNR_COMMON)
+$(eval $(call stamp_rule,route,flow/scripts/route.tcl $(PNR_COMMON),$(PNR_ROUTE_THREADS) $(PNR_ROUTE_ITERATIONS)))
+$(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_grt.odb $(call stamp,route) $(TECH_OUTPUTS)
 	$(OPENROAD) -log $(PNR_DIR)/5_2_route.log flow/scripts/route.tcl
 
 # Router iterations after the ECO. The first routes only the nets that lost their wires, and
 # every later one works on the old markers of the whole block as well.
 PNR_ECO_ROUTE_ITERATIONS ?= 1
 
-$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb flow/scripts/eco.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON)
+$(eval $(call stamp_rule,eco,flow/scripts/eco.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS) $(PNR_ROUTE_THREADS) $(PNR_ECO) $(PNR_ECO_ROUTE_ITERATIONS)))
+$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb $(call stamp,eco) $(TECH_OUTPUTS)
 	PNR_ECO_ROUTE_ITERATIONS=$(PNR_ECO_ROUTE_ITERATIONS) $(OPENROAD) -log $(PNR_DIR)/5_3_eco.log flow/scripts/eco.tcl
 
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_3_eco.odb flow/scripts/finish.tcl $(PNR_COMMON)
+$(eval $(call stamp_rule,finish,flow/scripts/finish.tcl $(PNR_COMMON),$(PNR_THREADS)))
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_3_eco.odb $(call stamp,finish) $(TECH_OUTPUTS)
 	$(OPENROAD) -log $(PNR_DIR)/6_final.log flow/scripts/finish.tcl
 
-$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/scripts/gds.py
+$(eval $(call stamp_rule,gds,flow/scripts/gds.py))
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb $(call stamp,gds)
 	$(PYTHON_EXE) flow/scripts/gds.py --def $(PNR_DIR)/6_final.def --views $(TECH_DIR)/views.tcl \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top bouzouki --output $@.tmp
 	mv $@.tmp $@

@@ -18,14 +18,16 @@ synth-trials:
 	$(MAKE) synth SAMPLES_PER_CYCLE=4
 	$(MAKE) synth SAMPLES_PER_CYCLE=16
 
-$(SYNTH_DIR)/$(SYNTH_TOP).v: $(SYNTH_FILES) flow/scripts/synth.tcl flow/scripts/synth_abc.script $(TECH_OUTPUTS)
+$(eval $(call stamp_rule,synth_$(notdir $(SYNTH_DIR)),$(SYNTH_FILES) flow/scripts/synth.tcl flow/scripts/synth_abc.script,$(SYNTH_TOP) $(SYNTH_PARAMETERS)))
+$(SYNTH_DIR)/$(SYNTH_TOP).v: $(call stamp,synth_$(notdir $(SYNTH_DIR))) $(TECH_OUTPUTS)
 	mkdir -p $(@D)
 	SYNTH_TOP=$(SYNTH_TOP) SYNTH_FILES="$(SYNTH_FILES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	SYNTH_DIR=$(SYNTH_DIR) TECH_DIR=$(TECH_DIR) \
 		yosys -q -l $(SYNTH_DIR)/synth.log -c flow/scripts/synth.tcl
 	@grep -E "Chip area|cells$$" $(SYNTH_DIR)/stat.rpt | tail -2
 
-$(SYNTH_DIR)/timing.rpt: $(SYNTH_DIR)/$(SYNTH_TOP).v flow/scripts/synth_timing.tcl $(SYNTH_SDC)
+$(eval $(call stamp_rule,synth_timing_$(notdir $(SYNTH_DIR)),flow/scripts/synth_timing.tcl $(SYNTH_SDC)))
+$(SYNTH_DIR)/timing.rpt: $(SYNTH_DIR)/$(SYNTH_TOP).v $(call stamp,synth_timing_$(notdir $(SYNTH_DIR)))
 	SYNTH_TOP=$(SYNTH_TOP) SYNTH_DIR=$(SYNTH_DIR) TECH_DIR=$(TECH_DIR) SIGNOFF_MODE=func SYNTH_SDC=$(SYNTH_SDC) \
 		sta -no_init -no_splash -threads $(SYNTH_THREADS) -exit flow/scripts/synth_timing.tcl > $(SYNTH_DIR)/timing.log
 	@grep -E "^(worst|total|hold|cells|slvt)" $@

@@ -30,7 +30,8 @@ $(VIEWS_DIR)/bouzouki.gds: $(PNR_DIR)/6_final.gds
 	cp $< $@
 
 # abstract, netlist and the one extraction
-$(VIEWS_LAYOUT) &: $(PNR_DIR)/6_final.odb flow/scripts/views.tcl $(TECH_DIR)/tracks.tcl
+$(eval $(call stamp_rule,views_layout,flow/scripts/views.tcl,$(VIEWS_THREADS)))
+$(VIEWS_LAYOUT) &: $(PNR_DIR)/6_final.odb $(call stamp,views_layout) $(TECH_DIR)/tracks.tcl
 	mkdir -p $(VIEWS_DIR)
 	$(VIEWS_OPENROAD) -log $(VIEWS_DIR)/layout.log flow/scripts/views.tcl
 
@@ -38,13 +39,15 @@ $(VIEWS_DIR)/bouzouki_tt.spef $(VIEWS_DIR)/bouzouki_ff.spef: $(VIEWS_DIR)/bouzou
 	ln -f $< $@
 
 # Liberty per corner, each in its own session; the SS session also writes the constraints it read
+$(eval $(call stamp_rule,views_timing,flow/scripts/view_timing.tcl $(PNR_SDC),$(VIEWS_THREADS)))
 $(VIEWS_LIBERTY): $(VIEWS_DIR)/bouzouki_%.lib: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/bouzouki_%.spef \
-		flow/scripts/view_timing.tcl $(PNR_SDC)
+		$(call stamp,views_timing)
 	VIEW_CORNER=$* $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/timing_$*.log flow/scripts/view_timing.tcl
 
 $(VIEWS_DIR)/bouzouki_ports.sdc: $(VIEWS_DIR)/bouzouki_ss.lib
 
-$(VIEWS_SDC): $(VIEWS_DIR)/bouzouki_%.sdc: $(PNR_DIR)/6_final.odb $(VIEWS_SPEF) flow/scripts/view_constraints.tcl $(PNR_SDC)
+$(eval $(call stamp_rule,views_constraints,flow/scripts/view_constraints.tcl $(PNR_SDC),$(VIEWS_THREADS)))
+$(VIEWS_SDC): $(VIEWS_DIR)/bouzouki_%.sdc: $(PNR_DIR)/6_final.odb $(VIEWS_SPEF) $(call stamp,views_constraints)
 	VIEW_MODE=$* $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/constraints_$*.log flow/scripts/view_constraints.tcl
 
 # Read-back
