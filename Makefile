@@ -63,7 +63,7 @@ ci:
 	$(MAKE) xcheck && $(MAKE) ci-place PNR_QUICK=1 || status=1; \
 	wait $$run || status=1; \
 	cat $(BUILD)/signoff_ci.log; \
-	[ $$status = 0 ] && $(MAKE) -j 2 early check-floorplan-bad
+	[ $$status = 0 ] && $(MAKE) -j 2 early check-floorplan-bad PNR_QUICK=1
 
 # Sign-off: the flow to the GDS, then the signoff command in both modes at every corner beside the
 # hand-off views, the four-state run and the own scripts, and the stage margins against the
