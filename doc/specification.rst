@@ -620,6 +620,15 @@ net that still reaches the SRAM 55 ps before the earliest register at FF, by an 
 that the trunk net takes one pin and no wire. BUFx4 cells in front of the gates then bring every
 SRAM to 55 ps before the earliest register at FF, within 10 ps.
 
+This common lead protects the SRAM inputs, whose hold requirement is 50 ps, but some SRAMs need
+less of it and pay with setup at SS on their gate enable and data inputs. An SRAM whose gate
+enable or inputs miss setup at SS therefore gets more BUFx4 cells in front of its gate, until the
+worse of those two slacks and its read-path slack meet halfway. The move stops earlier where the
+SRAM's worst input would fall under the tree stage's hold margin of 15 ps at FF, or where its clock
+would pass the mean register arrival at FF. The step of a cell at SS and FF is measured on the
+cells already in. On the placement of ``route_r7`` (trial ``cts_t10``) this moved four of the L1
+prediction stores, the corner map and the three line buffers by 2 to 4 cells each, which took the worst L1 store enable from -73.6 to +20.7 ps at SS.
+
 .. list-table::
    :header-rows: 1
 
@@ -638,11 +647,11 @@ SRAM to 55 ps before the earliest register at FF, within 10 ps.
    * - clock-pin slew at SS
      - 60 ps
      - cts log, ``clock slew`` lines
-   * - SRAM clocks ahead of the earliest register at FF
-     - 40 ps
+   * - SRAM input hold slack at FF, worst input of each SRAM
+     - 15 ps
      - ``make check-sram-branch``
-   * - SRAM clocks apart at FF
-     - 20 ps
+   * - SRAM clock arrival at FF
+     - at most the mean register arrival
      - ``make check-sram-branch``
 
 

@@ -90,21 +90,22 @@ check-gds-bad: $(PNR_DIR)/6_final.def flow/scripts/gds.py
 	grep -q "no router patch" $(PNR_DIR)/gds_bad.log
 	rm -f $(PNR_DIR)/6_final_bare.def
 
-# The early SRAM branch of the clock tree: every SRAM at least 40 ps ahead of the registers at FF,
-# the SRAMs within 20 ps of each other. The bad case puts two buffers in front of one SRAM gate.
+# The early SRAM branch of the clock tree: every SRAM input keeps the tree stage's hold margin at
+# FF, and no SRAM is clocked after the register mean. The bad case puts two delay cells in front of
+# one SRAM gate.
 BRANCH_STAGE ?= 4_cts
 
-check-sram-branch: $(PNR_DIR)/$(BRANCH_STAGE).odb flow/checks/sram_branch.tcl
+check-sram-branch: $(PNR_DIR)/$(BRANCH_STAGE).odb flow/checks/sram_branch.tcl flow/tech/margins.tcl
 	BRANCH_STAGE=$(BRANCH_STAGE) $(OPENROAD) -log $(PNR_DIR)/check_sram_branch.log flow/checks/sram_branch.tcl
 	tail -2 $(PNR_DIR)/$(BRANCH_STAGE)_sram_branch.rpt
 	! grep -q FAIL $(PNR_DIR)/$(BRANCH_STAGE)_sram_branch.rpt
 
-check-sram-branch-bad: $(PNR_DIR)/$(BRANCH_STAGE).odb flow/checks/sram_branch.tcl tests/cases/sram_branch_late_gate.tcl
+check-sram-branch-bad: $(PNR_DIR)/$(BRANCH_STAGE).odb flow/checks/sram_branch.tcl flow/tech/margins.tcl tests/cases/sram_branch_late_gate.tcl
 	mkdir -p $(PNR_DIR)/bad
 	CHECK_BEFORE=tests/cases/sram_branch_late_gate.tcl BRANCH_STAGE=$(BRANCH_STAGE) PNR_DIR=$(PNR_DIR) \
 		$(OPENROAD) -log $(PNR_DIR)/check_sram_branch_bad.log flow/checks/sram_branch.tcl
 	grep "sram branch" $(PNR_DIR)/$(BRANCH_STAGE)_sram_branch.rpt
-	grep -q "FAIL sram branch: SRAM clocks spread" $(PNR_DIR)/$(BRANCH_STAGE)_sram_branch.rpt
+	grep -q "FAIL sram branch: " $(PNR_DIR)/$(BRANCH_STAGE)_sram_branch.rpt
 	rm -f $(PNR_DIR)/$(BRANCH_STAGE)_sram_branch.rpt
 
 # Synthesis through placement. The place stage stops on an unclean SDC read or check_setup,

@@ -31,3 +31,4 @@ place_r7,b2689d3,placement,-13.9,-30.9,,,,15624.3,118210,"make place in a clean 
 route_r7_cts,82e7f3e,cts,-188.2,-71312.7,8.2,,,16815.3,127742,"designed register tree: skew 46.6 ps at SS (mean 469.4), gated and ungated means equal, port registers within 28.5 ps; SRAM lead 27.9 ps after legalisation (missed), 34 clock nets over 55 ps at SS (worst 107.4); pclk line 15 buffers within 4.3 ps at SS; 6,930 hold buffers at FF; 44 min; worst setup at SRAM gate enables"
 route_r7_grt,4de3085,global route,-74.9,-43331.4,,0,,16860.7,127919,"-210.6 ps before repair; setup repair 2,111 resized (1,964 Vt), 106 buffers; hold repaired on placement estimates (2 buffers) then on the global routes (27); SLVT 4.5%; 54 min including 7 min pin access"
 route_r7,4de3085,detailed route,-102.8,-41625.1,-1.0,,8,,127919,"router uncapped, 64 iterations, 197 min at 8 threads, peak 44.2 GB; flow extraction at SS/TT/FF func, hold +22.7/+14.3/-1.0 ps; ECO repair off; not signed off"
+cts_t10,bac10c8,cts,-180.0,-31071.0,,,,,,"trial on route_r7 placement, 8 threads, 30 min: per-SRAM lead (4 L1 stores, corner map, line buffers 2 to 4 cells later), skew 50.8 ps at SS, SRAM input hold 17.1 ps at FF, 6819 hold buffers; line buffer gates -21 to -60 ps, orig_gate -192.5 ps"

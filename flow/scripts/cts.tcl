@@ -107,24 +107,80 @@ proc earliest_register {} {
   return [expr {$earliest * 1e-12}]
 }
 
-# Every SRAM must be clocked at least 40 ps before the earliest register at FF, which covers
-# the SRAM inputs' 50 ps hold with the registers' own clock-to-output, and the SRAMs within 20 ps
-# of each other.
+# SRAM timing in ps: gate enable and input setup at SS, read paths from the clock pin at SS,
+# input hold at FF
+proc worst_slack_of {args} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set slack [expr {[$path slack] * 1e12}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    fail "cts: no timed path for $args"
+  }
+  return $worst
+}
+
+proc sram_inputs {sram} {
+  set pins {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend pins [get_pins [pin_name $iterm]]
+    }
+  }
+  return $pins
+}
+
+proc sram_timing {sram} {
+  set gate [dict get $::sram_gates [$sram getName]]
+  set inputs [sram_inputs $sram]
+  set clock [get_pins [$sram getName]/clk]
+  return [dict create \
+    enable [get_property [get_pins [pin_name [$gate findITerm ENA]]] slack_max] \
+    setup [worst_slack_of -to $inputs -path_delay max -corner ss] \
+    read [worst_slack_of -from $clock -path_delay max -corner ss] \
+    hold [worst_slack_of -to $inputs -path_delay min -corner ff]]
+}
+
+# Mean register clock arrival at FF, in seconds as early_arrival gives it
+proc register_mean {} {
+  earliest_register
+  set total 0.0
+  foreach pin $::register_clock_pins {
+    set total [expr {$total + [get_property $pin arrival_min_rise]}]
+  }
+  return [expr {$total / [llength $::register_clock_pins] * 1e-12}]
+}
+
+# The lead exists for the SRAM inputs' 50 ps hold. Every SRAM input must keep sram_hold_margin of
+# hold slack at FF with the clock its SRAM gets, and no SRAM may be clocked after the register mean
+# at FF.
+set sram_hold_margin [dict get $hold_margin cts]
 proc check_sram_branch {stage} {
   estimate_parasitics -placement
-  set register [earliest_register]
-  set arrivals [dict values [sram_arrivals]]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set lead [expr {($register - $latest) * 1e12}]
-  set spread [expr {($latest - [tcl::mathfunc::min {*}$arrivals]) * 1e12}]
-  puts [format "cts: %s: earliest register %.1f ps at FF (%s), SRAMs %.1f to %.1f ps, lead %.1f ps, spread %.1f ps" \
-    $stage [expr {$register * 1e12}] $::earliest_register_pin [expr {[tcl::mathfunc::min {*}$arrivals] * 1e12}] \
-    [expr {$latest * 1e12}] $lead $spread]
+  set mean [expr {[register_mean] * 1e12}]
+  set register [expr {[earliest_register] * 1e12}]
+  set arrivals [lmap value [dict values [sram_arrivals]] {expr {$value * 1e12}}]
+  set worst ""
+  set misses 0
+  foreach sram $::srams {
+    set arrival [expr {[early_arrival "[$sram getName]/clk"] * 1e12}]
+    set hold [worst_slack_of -to [sram_inputs $sram] -path_delay min -corner ff]
+    if {$worst eq "" || $hold < [lindex $worst 0]} {
+      set worst [list $hold [$sram getName]]
+    }
+    if {$hold < $::sram_hold_margin || $arrival > $mean} {
+      puts [format "cts: %s: %s misses its limit (clock %.1f ps at FF, input hold %.1f ps)" $stage [$sram getName] $arrival $hold]
+      incr misses
+    }
+  }
   # A miss is printed and the stage goes on, so that the block can still be routed and signed off
   # with the miss listed. make check-sram-branch judges the saved tree.
-  if {$lead < 40.0 || $spread > 20.0} {
-    puts [format "cts: %s: SRAM branch misses its target (lead %.1f ps, spread %.1f ps)" $stage $lead $spread]
-  }
+  puts [format "cts: %s: SRAMs %.1f to %.1f ps at FF, registers from %.1f ps (mean %.1f ps, %s), worst SRAM input hold %.1f ps (%s), %d misses" \
+    $stage [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $register $mean $::earliest_register_pin \
+    {*}$worst $misses]
 }
 
 # SRAM branch
@@ -228,8 +284,67 @@ for {set round 0} {$round < 6} {incr round} {
   }
   set padded [expr {double($padded) / [llength $srams]}]
 }
+
+# Per-SRAM lead
+# The common lead is kept for the SRAMs whose inputs need it. An SRAM whose gate enable or inputs
+# miss setup at SS moves later, by buffers in front of its gate, until those slacks and its read
+# paths meet halfway. Its input hold at FF keeps sram_hold_margin and its clock stays ahead of the
+# register mean at FF. The steps at SS and FF are measured on the padding cells.
+proc padding_steps {} {
+  set late {}
+  set early {}
+  foreach inst [$::block getInsts] {
+    if {[string match sram_clock_* [$inst getName]]} {
+      set input [get_pins [$inst getName]/A]
+      set output [get_pins [$inst getName]/Y]
+      lappend late [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+      lappend early [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    }
+  }
+  if {[llength $late] == 0} {
+    return {25.0 12.0}
+  }
+  return [list [mean $late] [mean $early]]
+}
+
+estimate_parasitics -placement
+set late_srams {}
+foreach sram $srams {
+  set timing [sram_timing $sram]
+  if {min([dict get $timing enable], [dict get $timing setup]) < 0.0} {
+    lappend late_srams $sram
+  }
+}
+set moved [dict create]
+for {set round 0} {$round < 5 && [llength $late_srams]} {incr round} {
+  estimate_parasitics -placement
+  lassign [padding_steps] step_ss step_ff
+  set mean [expr {[register_mean] * 1e12}]
+  set padded 0
+  foreach sram $late_srams {
+    set timing [sram_timing $sram]
+    set balance [expr {([dict get $timing read] - min([dict get $timing enable], [dict get $timing setup])) / 2.0}]
+    set hold_room [expr {[dict get $timing hold] - $sram_hold_margin}]
+    set mean_room [expr {$mean - [early_arrival "[$sram getName]/clk"] * 1e12}]
+    set count [expr {min(int(floor($balance / $step_ss + 0.5)), int(floor($hold_room / $step_ff)), int(floor($mean_room / $step_ff)))}]
+    puts [format "cts: per-SRAM lead round %d: %s enable %.1f, inputs %.1f, read %.1f ps at SS, hold %.1f ps at FF, %d buffers" \
+      $round [$sram getName] [dict get $timing enable] [dict get $timing setup] [dict get $timing read] [dict get $timing hold] \
+      [expr {max($count, 0)}]]
+    if {$count >= 1} {
+      pad_gate [[dict get $sram_gates [$sram getName]] findITerm CLK] $count
+      dict incr moved [$sram getName] $count
+      incr padded $count
+    }
+  }
+  puts [format "cts: per-SRAM lead round %d: steps %.1f ps at SS and %.1f ps at FF, %d buffers" $round $step_ss $step_ff $padded]
+  if {$padded == 0} {
+    break
+  }
+}
+
 dict for {name arrival} [sram_arrivals] {
-  puts [format "cts: %s at %.1f ps" $name [expr {$arrival * 1e12}]]
+  puts [format "cts: %s at %.1f ps, %d buffers later" $name [expr {$arrival * 1e12}] \
+    [expr {[dict exists $moved $name] ? [dict get $moved $name] : 0}]]
 }
 check_sram_branch "branch built"
 puts [format "cts: clock tree done in %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
