@@ -175,8 +175,38 @@ SS, TT and FF in func with the flow constraints read after the SPEF, without rep
 Hold, missed by 60 ps at every corner in route_r6, is now within 1 ps at FF, since the repair
 counts the port budgets from the same register as sign-off. Setup is 30 ps better and is led by
 the SRAM clock gate enables. The finish stage then filled the block and streamed it (197,108 router patches on 131,726 routed
-nets, 15 min); ``runs/route.png`` is drawn from that GDS. Not run: the ECO repair (``PNR_ECO=1``),
-shift-mode timing of the routed block, the views and ``signoff run`` as a whole.
+nets, 15 min); ``runs/route.png`` is drawn from that GDS. Not run: the ECO repair (``PNR_ECO=1``) and the views.
 
 ``signoff run --only lvs`` on the final block passed every item (268 s), where route_r6 had 222
 shorts; its only failure was the pending row ``bouzouki:lvs``, which is removed.
+
+Sign-off of the final block
+---------------------------
+
+``signoff run signoff/bouzouki.toml -j 6`` on the final block (checkout at commit bac10c8 with
+``build`` pointing at this run's netlist, database and GDS) took 68 minutes and ended SIGNOFF FAIL.
+Every group passed except the following (the lock check had no lock in that scratch checkout):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 88 pins over; worst _154479_/A2 0.4201 ns (at most 0.32)
+   OPEN  slack        35 of 39 items passed
+           fail setup/func/SS: -0.10217 ns (at least 0), candidates.candidate[0].list[1].prediction_store.read_done
+                to candidates.operand_p1_n[95]; 1549 of 31575 endpoints miss
+           fail output_setup/func/SS: -0.03073 ns (at least 0), core_reset.stages[1] to recon_ready
+           fail hold/func/FF: -0.001444 ns (at least 0), pred_data[209] to candidates.skid_data[209]; 7 endpoints
+           fail hold/shift/FF: -0.001444 ns (at least 0), the same 7 endpoints
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/TT: 74.574 ps (at most 60), candidates.bypass_data[62]$_DFF_P_/CLK; 14 of 14088 pins over
+   OPEN  routing      5 of 6 items passed
+           fail rules/Metal_Spacing/M4: 8, rd_out[0] of a macro next to the macro below
+   FAIL  drc          3 of 4 items passed
+           fail pending/*: nothing fails under the pending row bouzouki:drc: remove the row
+
+The DRC deck passes (route_r6 had 40,725 V1.M2.EN.2 and 2,452 M3.S.6 markers in 162 windows), as
+do lvs, crossings, structure, equiv, rtl, gatesim, power, ir and the port-register skew of the
+clocks group. In shift mode only the 7 FF hold endpoints miss, where route_r6 missed hold by
+223.5 ps and removal by 275.2 ps. The slew misses of the electrical group and the small hold
+misses are what the ECO stage repairs, which was off. The 8 routing violations are the macro
+stacking fixed in commit ff0174f.

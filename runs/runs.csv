@@ -32,3 +32,4 @@ route_r7_cts,82e7f3e,cts,-188.2,-71312.7,8.2,,,16815.3,127742,"designed register
 route_r7_grt,4de3085,global route,-74.9,-43331.4,,0,,16860.7,127919,"-210.6 ps before repair; setup repair 2,111 resized (1,964 Vt), 106 buffers; hold repaired on placement estimates (2 buffers) then on the global routes (27); SLVT 4.5%; 54 min including 7 min pin access"
 route_r7,4de3085,detailed route,-102.8,-41625.1,-1.0,,8,,127919,"router uncapped, 64 iterations, 197 min at 8 threads, peak 44.2 GB; flow extraction at SS/TT/FF func, hold +22.7/+14.3/-1.0 ps; ECO repair off; not signed off"
 cts_t10,bac10c8,cts,-180.0,-31071.0,,,,,,"trial on route_r7 placement, 8 threads, 30 min: per-SRAM lead (4 L1 stores, corner map, line buffers 2 to 4 cells later), skew 50.8 ps at SS, SRAM input hold 17.1 ps at FF, 6819 hold buffers; line buffer gates -21 to -60 ps, orig_gate -192.5 ps"
+route_r7_signoff,bac10c8,sign-off,-102.2,,-1.4,,8,16861,,"signoff run -j 6 on route_r7 final block (ECO repair off), 68 min: SIGNOFF FAIL; drc passes; open electrical (88 slew pins at SS), slack (output setup -30.7 ps, hold -1.4 ps FF), clocks (14 pins 74.6 ps at TT), routing (8 M4 spacing)"
