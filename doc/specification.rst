@@ -348,6 +348,16 @@ the cycle after a read. ``sram_64x256`` gives zeros in every other cycle, so
 the 6:1 select of a list is an OR of its six macros. All macro Liberty views are typical only, so timing
 takes a 10% derate on them and figures that rest on them are estimates.
 
+The planar generator drives the line buffer and corner map enables and addresses from
+flip-flops, because the macro clocks run ahead of the registers. Each cycle's accesses are decoded
+one cycle early from the next state of the arbitration and registered, so the macros and their
+clock gates see a flop and at most the wrapper's OR and address mux. The one access that cannot be
+known a cycle early is the step 0 read of an emission load that ``em_load`` starts in an idle
+cycle. For that case the corner map address, the line buffer address and the line buffer read are
+kept ready in window registers, and ``em_load`` selects them over the decoded reads (one AND and a
+2:1 mux). Every access happens in the same cycle and at the same address as before, so no latency
+is added.
+
 Size
 ----
 
@@ -661,7 +671,12 @@ port. Clock, reset and scan ports do not count.
 RTL status
 ----------
 
-The RTL is frozen at commit d420166. Later commits change only the testbench,
-the flow, the checks and the documents. A change to ``rtl/`` from here on needs
-its reason from a sign-off report, a review case or a failing test, and
-restarts the flow from synthesis.
+The RTL was frozen at commit d420166. Later commits change only the testbench,
+the flow, the checks and the documents, with one exception: the planar
+generator's registered macro ports above, whose reason is the setup of the
+line buffer and corner map clock gate enables and addresses at run
+``route_r7``'s clock tree (``runs/sram_gates_r7.rst``). That change was proved
+sequentially equivalent to the frozen generator at its ports and macro pins,
+and the bench cycle counts (782 and 862) did not move. A further change to
+``rtl/`` needs its reason from a sign-off report, a review case or a failing
+test, and restarts the flow from synthesis.

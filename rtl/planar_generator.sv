@@ -133,34 +133,62 @@ module planar_generator (
   assign merging = state == MERGE || (idle && !copy_go && !load_go && merge_go);
   assign active_step = idle ? 4'd0 : step;
 
+  state_t     state_next;
+  logic [3:0] step_next;
+
+  always_comb begin
+    state_next = state;
+    step_next = step;
+    if (copy_done || load_done || merge_done) begin
+      state_next = IDLE;
+      step_next = 4'd0;
+    end else if (idle) begin
+      if (copying) begin
+        state_next = COPY;
+        step_next = 4'd1;
+      end else if (loading) begin
+        state_next = LOAD;
+        step_next = 4'd1;
+      end else if (merging) begin
+        state_next = MERGE;
+        step_next = 4'd1;
+      end
+    end else begin
+      step_next = step + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
       step <= 4'd0;
       load_emission <= 1'b0;
-    end else if (copy_done || load_done || merge_done) begin
-      state <= IDLE;
-      step <= 4'd0;
-    end else if (idle) begin
-      if (copying) begin
-        state <= COPY;
-        step <= 4'd1;
-      end else if (loading) begin
-        state <= LOAD;
-        step <= 4'd1;
-        load_emission <= !eval_go;
-      end else if (merging) begin
-        state <= MERGE;
-        step <= 4'd1;
-      end
     end else begin
-      step <= step + 4'd1;
+      state <= state_next;
+      step <= step_next;
+      if (idle && loading) begin
+        load_emission <= !eval_go;
+      end
     end
   end
 
   // CU start and reference requests
   assign start_done = start_busy && !copy_owed && !eval_wanted && !outstanding[7];
   assign group_merged = merge_done && group_last;
+
+  logic [7:0] merged_count_next;
+  logic [7:0] outstanding_next;
+
+  assign merged_count_next = merged_count + 8'(group_merged);
+
+  always_comb begin
+    outstanding_next = outstanding;
+    if (cu_start && !group_merged) begin
+      outstanding_next = outstanding + 8'd1;
+    end else if (group_merged && !cu_start) begin
+      outstanding_next = outstanding - 8'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -171,14 +199,8 @@ module planar_generator (
       if (cu_start) begin
         started_count <= started_count + 8'd1;
       end
-      if (group_merged) begin
-        merged_count <= merged_count + 8'd1;
-      end
-      if (cu_start && !group_merged) begin
-        outstanding <= outstanding + 8'd1;
-      end else if (group_merged && !cu_start) begin
-        outstanding <= outstanding - 8'd1;
-      end
+      merged_count <= merged_count_next;
+      outstanding <= outstanding_next;
     end
   end
 
@@ -221,13 +243,34 @@ module planar_generator (
     end
   end
 
+  // CU fields of the next cycle
+  logic [9:0] current_x_next;
+  logic [3:0] current_y_next;
+  logic [1:0] current_log2w_next;
+  logic       previous_evaluated_next;
+  logic       eval_wanted_next;
+  logic       emission_wanted_next;
+
+  assign current_x_next = cu_start ? cu_x : current_x;
+  assign current_y_next = cu_start ? cu_y : current_y;
+  assign current_log2w_next = cu_start ? cu_log2w : current_log2w;
+  assign previous_evaluated_next = cu_start ? current_evaluated : previous_evaluated;
+  assign eval_wanted_next = cu_start ? cu_count != 3'd0 : eval_wanted && !(load_done && !load_emission);
+
+  always_comb begin
+    emission_wanted_next = emission_wanted;
+    if (loading && idle && !eval_go) begin
+      emission_wanted_next = 1'b0;
+    end else if (em_load) begin
+      emission_wanted_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       emission_wanted <= 1'b0;
-    end else if (loading && idle && !eval_go) begin
-      emission_wanted <= 1'b0;
-    end else if (em_load) begin
-      emission_wanted <= 1'b1;
+    end else begin
+      emission_wanted <= emission_wanted_next;
     end
   end
 
@@ -244,21 +287,39 @@ module planar_generator (
   // One copy is queued at a time. It runs once every earlier CU has been
   // merged and before any group of its own CU, whatever order the
   // reconstruction arrives in.
+  logic       copy_owed_next;
+  logic       copy_pending_next;
+  logic [7:0] copy_cu_next;
+  logic [5:0] copy_ctu_next;
+
+  always_comb begin
+    copy_owed_next = copy_owed;
+    copy_pending_next = copy_pending;
+    copy_cu_next = copy_cu;
+    copy_ctu_next = copy_ctu;
+    if (cu_start) begin
+      copy_owed_next = cu_x[3:0] == 4'd0 && cu_y == 4'd0;
+    end else if (copy_owed && !copy_pending) begin
+      copy_owed_next = 1'b0;
+      copy_pending_next = 1'b1;
+      copy_cu_next = started_count - 8'd1;
+      copy_ctu_next = current_x[9:4];
+    end else if (copy_done) begin
+      copy_pending_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       copy_owed <= 1'b0;
       copy_pending <= 1'b0;
       copy_cu <= 8'd0;
       copy_ctu <= 6'd0;
-    end else if (cu_start) begin
-      copy_owed <= cu_x[3:0] == 4'd0 && cu_y == 4'd0;
-    end else if (copy_owed && !copy_pending) begin
-      copy_owed <= 1'b0;
-      copy_pending <= 1'b1;
-      copy_cu <= started_count - 8'd1;
-      copy_ctu <= current_x[9:4];
-    end else if (copy_done) begin
-      copy_pending <= 1'b0;
+    end else begin
+      copy_owed <= copy_owed_next;
+      copy_pending <= copy_pending_next;
+      copy_cu <= copy_cu_next;
+      copy_ctu <= copy_ctu_next;
     end
   end
 
@@ -319,6 +380,17 @@ module planar_generator (
     end
   end
 
+  // held group of the next cycle
+  logic        group_held_next;
+  logic [11:0] group_x_next;
+  logic [5:0]  group_y_next;
+  logic        group_column_next;
+
+  assign group_held_next = port_take || (group_held && !merge_done);
+  assign group_x_next = port_take ? port_x : group_x;
+  assign group_y_next = port_take ? port_y : group_y;
+  assign group_column_next = port_take ? port_column : group_column;
+
   // merge of the held group
   logic         group_to_line;
   logic         group_map_first;
@@ -326,7 +398,6 @@ module planar_generator (
   logic         merge_second;
   logic         top_row_write;
   logic         left_column_write;
-  logic [3:0]   map_group_row;
   logic [39:0]  map_merged;
   logic [159:0] line_merged;
 
@@ -334,7 +405,6 @@ module planar_generator (
   assign group_map_first = group_column ? group_x[1:0] == 2'd3 && group_y[5:2] != 4'd15 : group_y[1:0] == 2'd3 && !group_to_line;
   assign group_map_second = group_column && !group_half && group_x[1:0] == 2'd3 && group_y[5:2] != 4'd14;
   assign merge_second = active_step >= 4'd2;
-  assign map_group_row = group_y[5:2] + (merge_second ? 4'd2 : 4'd1);
   assign top_row_write = merging && active_step == 4'd0 && !group_column && !group_to_line;
   assign left_column_write = merging && active_step == 4'd0 && group_column;
   assign merge_done = merging && ((active_step == 4'd0 && !group_to_line && !group_map_first) || (active_step == 4'd1 && !group_map_second) || active_step == 4'd3);
@@ -401,9 +471,6 @@ module planar_generator (
   end
 
   // map row 0 copy, samples 3, 7, 11 and 15 of four line buffer words
-  logic [1:0] copy_word;
-
-  assign copy_word = 2'(active_step - 4'd1);
   assign copy_done = copying && active_step == 4'd4;
 
   // Reference load
@@ -432,7 +499,7 @@ module planar_generator (
   logic        left_inside;
   logic        corner_top_inside;
   logic        corner_left_inside;
-  logic [4:0]  corner_column;
+  logic [1:0]  corner_column;
   logic [39:0] top_stored;
   logic [39:0] left_stored;
   logic [39:0] top_chunk;
@@ -513,7 +580,7 @@ module planar_generator (
   assign corner_left_offset = 6'(current_y) - 6'd1 - 6'(previous_y);
   assign corner_top_inside = !corner_top_offset[11] && corner_top_offset[10:0] < (11'd1 << previous_log2w);
   assign corner_left_inside = !corner_left_offset[5] && corner_left_offset[4:0] < (5'd1 << previous_log2h);
-  assign corner_column = current_x[4:0] - 5'd1;
+  assign corner_column = current_x[1:0] - 2'd1;
 
   // Registered selects of the next chunk
   // They are one-hot flops to keep the wide read muxes short. The next step loads
@@ -574,43 +641,161 @@ module planar_generator (
     end else if (override && left_match && corner_left_inside) begin
       corner_sample = em_right[40 * corner_left_offset[2:0] + 30 +: 10];
     end else begin
-      corner_sample = map_rd_data[10 * corner_column[1:0] +: 10];
+      corner_sample = map_rd_data[10 * corner_column +: 10];
     end
   end
 
-  // macro ports
+  // Macro ports
+  // The macro clocks lead the registers, so enables and addresses are decoded
+  // from the next state a cycle ahead and taken straight from flops. Only an
+  // emission load started by em_load in an idle cycle is not known ahead.
+  // Its step 0 reads are kept ready in the window registers and replace the
+  // decoded reads when em_load arrives while the window is open.
+  logic        idle_next;
+  logic [3:0]  active_step_next;
+  logic        copy_go_next;
+  logic        eval_go_next;
+  logic        emission_go_next;
+  logic        merge_go_next;
+  logic        copying_next;
+  logic        loading_next;
+  logic        merging_next;
+  logic        window_next;
+  logic [2:0]  top_group_ahead;
+  logic [10:0] top_position_ahead;
+  logic [4:0]  corner_column_next;
+  logic [6:0]  corner_address_next;
+  logic        line_to_next;
+  logic        map_first_next;
+  logic [3:0]  map_row_next;
+
+  assign idle_next = state_next == IDLE;
+  assign active_step_next = idle_next ? 4'd0 : step_next;
+  assign copy_go_next = copy_pending_next && merged_count_next == copy_cu_next;
+  assign eval_go_next = eval_wanted_next && outstanding_next <= (previous_evaluated_next ? 8'd2 : 8'd1);
+  assign emission_go_next = emission_wanted_next && outstanding_next <= 8'd1;
+  assign merge_go_next = group_held_next && outstanding_next != 8'd0 && !(copy_owed_next && outstanding_next == 8'd1);
+  assign copying_next = state_next == COPY || (idle_next && copy_go_next);
+  assign loading_next = state_next == LOAD || (idle_next && !copy_go_next && (eval_go_next || emission_go_next));
+  assign merging_next = state_next == MERGE || (idle_next && !copy_go_next && !eval_go_next && !emission_go_next && merge_go_next);
+  assign window_next = idle_next && !copy_go_next && !eval_go_next && !emission_wanted_next && outstanding_next <= 8'd1;
+
+  // next chunk position one cycle on
   always_comb begin
-    line_rd_en = 1'b0;
-    line_rd_addr = 8'd0;
-    line_wr_en = 1'b0;
-    line_wr_addr = 8'd0;
+    top_group_ahead = active_step_next < 4'd3 ? 3'd0 : (top_group_next + 3'd1) & 3'((4'd1 << current_log2w_next) - 4'd1);
+    case (active_step_next)
+      4'd0: top_position_ahead = 11'(current_x_next) + (11'd1 << current_log2w_next) - 11'd1;
+      4'd1: top_position_ahead = 11'(current_x_next) + (11'd1 << current_log2w_next);
+      default: top_position_ahead = 11'(current_x_next) + 11'(top_group_ahead);
+    endcase
+  end
+
+  assign corner_column_next = current_x_next[4:0] - 5'd1;
+  assign corner_address_next = {corner_column_next[4], current_y_next, corner_column_next[3:2]};
+  assign line_to_next = !group_column_next && group_y_next == 6'd63;
+  assign map_first_next = group_column_next ? group_x_next[1:0] == 2'd3 && group_y_next[5:2] != 4'd15 : group_y_next[1:0] == 2'd3 && !line_to_next;
+  assign map_row_next = group_y_next[5:2] + (active_step_next >= 4'd2 ? 4'd2 : 4'd1);
+
+  logic       line_read_next;
+  logic [7:0] line_read_address_next;
+  logic       line_write_next;
+  logic [7:0] line_write_address_next;
+  logic       map_read_next;
+  logic [6:0] map_read_address_next;
+  logic       map_write_next;
+  logic [6:0] map_write_address_next;
+
+  always_comb begin
+    line_read_next = 1'b0;
+    line_read_address_next = group_x_next[11:4];
+    line_write_next = 1'b0;
+    line_write_address_next = group_x_next[11:4];
+    map_read_next = 1'b0;
+    map_read_address_next = {group_x_next[6], map_row_next, group_x_next[5:4]};
+    map_write_next = 1'b0;
+    map_write_address_next = {group_x_next[6], map_row_next, group_x_next[5:4]};
+    if (copying_next) begin
+      line_read_next = active_step_next <= 4'd3;
+      line_read_address_next = {copy_ctu_next, active_step_next[1:0]};
+      map_write_next = active_step_next >= 4'd1;
+      map_write_address_next = {copy_ctu_next[0], 4'd0, 2'(active_step_next - 4'd1)};
+    end else if (loading_next) begin
+      line_read_next = current_y_next == 4'd0 && active_step_next <= 4'd9;
+      line_read_address_next = top_position_ahead[9:2];
+      map_read_next = active_step_next == 4'd0;
+      map_read_address_next = corner_address_next;
+    end else if (merging_next) begin
+      line_read_next = line_to_next && active_step_next == 4'd0;
+      line_write_next = line_to_next && active_step_next == 4'd1;
+      map_read_next = !line_to_next && ((active_step_next == 4'd0 && map_first_next) || active_step_next == 4'd2);
+      map_write_next = !line_to_next && ((active_step_next == 4'd1 && map_first_next) || active_step_next == 4'd3);
+    end
+  end
+
+  logic       line_read;
+  logic [7:0] line_read_address;
+  logic       line_write;
+  logic [7:0] line_write_address;
+  logic       map_read;
+  logic [6:0] map_read_address;
+  logic       map_write;
+  logic [6:0] map_write_address;
+  logic       window_open;
+  logic       window_line_read;
+  logic [7:0] window_line_address;
+  logic [6:0] window_map_address;
+  logic       emission_start;
+
+  // The window opens out of reset because an emission load may start in the
+  // first cycle after it, at x = 0 and y = 0 with corner column 31.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_read <= 1'b0;
+      line_read_address <= 8'd0;
+      line_write <= 1'b0;
+      line_write_address <= 8'd0;
+      map_read <= 1'b0;
+      map_read_address <= 7'd0;
+      map_write <= 1'b0;
+      map_write_address <= 7'd0;
+      window_open <= 1'b1;
+      window_line_read <= 1'b1;
+      window_line_address <= 8'd0;
+      window_map_address <= 7'b1000011;
+    end else begin
+      line_read <= line_read_next;
+      line_read_address <= line_read_address_next;
+      line_write <= line_write_next;
+      line_write_address <= line_write_address_next;
+      map_read <= map_read_next;
+      map_read_address <= map_read_address_next;
+      map_write <= map_write_next;
+      map_write_address <= map_write_address_next;
+      window_open <= window_next;
+      window_line_read <= current_y_next == 4'd0;
+      window_line_address <= top_position_ahead[9:2];
+      window_map_address <= corner_address_next;
+    end
+  end
+
+  assign emission_start = em_load && window_open;
+  assign line_rd_en = emission_start ? window_line_read : line_read;
+  assign line_rd_addr = emission_start ? window_line_address : line_read_address;
+  assign line_wr_en = line_write;
+  assign line_wr_addr = line_write_address;
+  assign map_rd_en = emission_start || map_read;
+  assign map_rd_addr = emission_start ? window_map_address : map_read_address;
+  assign map_wr_en = map_write;
+  assign map_wr_addr = map_write_address;
+
+  // write data
+  always_comb begin
     line_wr_data = 192'd0;
-    map_rd_en = 1'b0;
-    map_rd_addr = 7'd0;
-    map_wr_en = 1'b0;
-    map_wr_addr = 7'd0;
     map_wr_data = 64'd0;
     if (copying) begin
-      line_rd_en = active_step <= 4'd3;
-      line_rd_addr = {copy_ctu, active_step[1:0]};
-      map_wr_en = active_step >= 4'd1;
-      map_wr_addr = {copy_ctu[0], 4'd0, copy_word};
       map_wr_data = {24'd0, line_rd_data[159:150], line_rd_data[119:110], line_rd_data[79:70], line_rd_data[39:30]};
-    end else if (loading) begin
-      line_rd_en = line_source && active_step <= 4'd9;
-      line_rd_addr = top_next[9:2];
-      map_rd_en = active_step == 4'd0;
-      map_rd_addr = {corner_column[4], current_y, corner_column[3:2]};
     end else if (merging) begin
-      line_rd_en = group_to_line && active_step == 4'd0;
-      line_rd_addr = group_x[11:4];
-      line_wr_en = group_to_line && active_step == 4'd1;
-      line_wr_addr = group_x[11:4];
       line_wr_data = {32'd0, line_merged};
-      map_rd_en = !group_to_line && ((active_step == 4'd0 && group_map_first) || active_step == 4'd2);
-      map_rd_addr = {group_x[6], map_group_row, group_x[5:4]};
-      map_wr_en = !group_to_line && ((active_step == 4'd1 && group_map_first) || active_step == 4'd3);
-      map_wr_addr = {group_x[6], map_group_row, group_x[5:4]};
       map_wr_data = {24'd0, map_merged};
     end
   end
