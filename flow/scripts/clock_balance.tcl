@@ -144,6 +144,43 @@ proc repair_clock_slew {} {
   }
 }
 
+# Leaf buffers
+# The builder places a gate's leaf buffers on that gate's H-tree, which left some of them 40 um
+# from their registers. In run route_r7 such a BUFx12f drove 16 registers with 15.9 ps at its
+# output and 74.6 ps at the farthest clock pin at TT. A buffer that drives only register clock pins
+# moves to the centre of its registers, and the balance step below absorbs the change.
+proc place_leaf_buffers {} {
+  set moved 0
+  foreach net [tree_nets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master getName] ni $::flop_cells && [$master getName] ni $::latch_cells} {
+        set points {}
+        break
+      }
+      lappend points [centre [$iterm getInst]]
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    set target [free_point [average $points]]
+    if {[distance [centre $driver] $target] > 10.0} {
+      place_at $driver $target
+      incr moved
+    }
+  }
+  puts "cts: $moved leaf buffers moved to the centre of their registers"
+}
+
+place_leaf_buffers
 repair_clock_slew
 
 # Delay steps
