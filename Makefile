@@ -49,6 +49,15 @@ mutants:
 xcheck:
 	bash tests/xcheck/run.sh
 
+# The planar generator against its frozen version of d420166, and a mutant that must fail
+.PHONY: check-generator-equiv check-generator-equiv-bad
+
+check-generator-equiv:
+	python3 tests/equivalence/check.py $(BUILD)/equivalence
+
+check-generator-equiv-bad:
+	bash tests/equivalence/bad.sh $(BUILD)/equivalence_bad
+
 early: $(BUILD)/pnr/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/3_place.odb --out $(BUILD)/signoff_early
 
@@ -63,7 +72,7 @@ ci:
 	$(MAKE) xcheck && $(MAKE) ci-place PNR_QUICK=1 || status=1; \
 	wait $$run || status=1; \
 	cat $(BUILD)/signoff_ci.log; \
-	[ $$status = 0 ] && $(MAKE) -j 2 early check-floorplan-bad PNR_QUICK=1
+	[ $$status = 0 ] && $(MAKE) -j 4 early check-floorplan-bad check-generator-equiv check-generator-equiv-bad PNR_QUICK=1
 
 # Sign-off: the flow to the GDS, then the signoff command in both modes at every corner beside the
 # hand-off views, the four-state run and the own scripts, and the stage margins against the

@@ -680,3 +680,13 @@ sequentially equivalent to the frozen generator at its ports and macro pins,
 and the bench cycle counts (782 and 862) did not move. A further change to
 ``rtl/`` needs its reason from a sign-off report, a review case or a failing
 test, and restarts the flow from synthesis.
+
+The equivalence with the frozen generator is rerun by ``make check-generator-equiv``
+(``tests/equivalence``, part of ``make ci``). Both generators go into one miter with their macro
+pins on the boundary and pass-through stand-ins for the reference and the engine, and ABC checks
+it in two ways: a BMC of 31 cycles from any starting state with reset held for the first three,
+and an unbounded proof (``dprove``) from the all-zero state, in which the flops without a reset
+start equal in both designs. Shift mode (``scan_en`` tied low) and unknown values are not covered.
+``make check-generator-equiv-bad`` runs the same check on a copy with ``merge_done`` stuck at 1 in
+the group hold, a mutant that the bench passes, and expects the BMC to report a line buffer read
+enable mismatch.
