@@ -1433,6 +1433,41 @@ module bouzouki_tb;
       if (list[i].count > 0 && list[i].winner_hypothesis != CIIP)
         $display("note: CU %0d at (%0d,%0d) is not won by CIIP", i, list[i].x, list[i].y);
     check_error_and_status("after the CIIP reference cases");
+
+    // Reconstruction in the cycle of the last final block
+    // Each CU's first group then meets the next CU's evaluation set load and is merged after it. The
+    // groups come bottom row first, so the merge of the top-right CU of each 16x16 quad rewrites the
+    // corner map word that holds the corner of the bottom-right CU, written earlier by the top-left CU.
+    set_traffic(0, 100, 0);
+    stimulus.shuffle_groups = 0;
+    stimulus.half_group_percent = 0;
+    plan.intra_weight = 3;
+    list.delete();
+    regions.delete();
+    stimulus.start_tile(64, 64);
+
+    // 8x8 CUs in z-order
+    for (int index = 0; index < 64; index++) begin
+      int column = 0;
+      int row = 0;
+      for (int level = 0; level < 3; level++) begin
+        column += ((index >> (2 * level)) & 1) << level;
+        row += ((index >> (2 * level + 1)) & 1) << level;
+      end
+      regions.push_back(region(8 * column, 8 * row, 8, 8));
+    end
+    add_regions(regions, plan, list);
+    run_session(list);
+    stimulus.shuffle_groups = 1;
+    stimulus.half_group_percent = 30;
+
+    foreach (list[i])
+      if (list[i].x % 16 == 8 && list[i].y % 16 == 8 && list[i].winner_hypothesis != CIIP)
+        report_error($sformatf("model: CIIP does not win CU %0d at (%0d,%0d), whose corner is under test", i,
+                               list[i].x, list[i].y));
+      else if (list[i].winner_hypothesis != CIIP)
+        $display("note: CU %0d at (%0d,%0d) is not won by CIIP", i, list[i].x, list[i].y);
+    check_error_and_status("after reconstruction at once");
   endtask
 
   // design review case 4
@@ -1660,7 +1695,8 @@ module bouzouki_tb;
       "malformed": test_malformed();
       // Reference sets: reconstruction returned later than one CU
       "latency_long": test_latency_long();
-      // Planar prediction and Reference stores: CIIP winners at the corner and edge cases
+      // Planar prediction and Reference stores: CIIP winners at the corner and edge cases, and reconstruction
+      // that meets a reference set load
       "ciip_refs": test_ciip_refs();
       // Winner emission and Cost at both ends of the 14-bit range
       "range": test_range();

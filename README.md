@@ -52,18 +52,25 @@ their run, and each run names its commit in `runs/runs.csv`.
 | starting utilisation | 52% | 51.9% | `route_r7` (floorplan) |
 | SLVT share | 25% of cells | 4.5% after global route | `route_r7` |
 | scan | 16 chains | 16 chains of 879 and 880 flops, 3 lockup latches, every chain ends in clk | `route_r7` (placement) |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (RTL of d420166); 30 of 30, 17 of 20 (e594a56) | `route_r7` sign-off; `make mutants` at e594a56 |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `route_r7` sign-off (RTL of d420166); `signoff run --only mutants` on e594a56 with the bench of this commit |
 | line and branch coverage | 90% | pass | `route_r7` (sign-off) |
 | SRAM power | at least 2.0 mW accessed and 0.2 mW idle | pass (43.13 mW for the 18 macros) | `route_r6` (own check) |
 | global routing overflow | 0 | 0 | `route_r7` |
 | sign-off in both modes | SIGNOFF PASS | **SIGNOFF FAIL** (see `signoff/pending`) | `route_r7` |
 
 The bench figures come from `make bench` (`signoff run signoff/bouzouki.toml
---only lock,design,bench`). Three mutants survive the bench: 93
-(`cost_select.sv`, `costs.bits_ready` stuck at 1), 98 (`winner_emit.sv`, the
-last-column compare stuck at 1) and, since e594a56, 103 (`planar_generator.sv`,
-`merge_done` stuck at 1 in `group_held_next`, which drops a merge's first read).
-They are listed here as gaps of the bench, not yet closed by a better test.
+--only lock,design,bench`). Two control mutants survive the bench: 93
+(`cost_select.sv`, `costs.bits_ready` stuck at 1) and 98 (`winner_emit.sv`, the
+last-column compare stuck at 1). Probes on all twelve runs found no port-visible
+effect of either: the bits setup always ends at least 2 cycles before the
+evaluation set is loaded, and a right column is rewritten only before any load
+reads it. The mutant check's own proofs of both ran out of time, so they stay
+listed as survivors. Mutant 103 (`planar_generator.sv`, `merge_done` stuck at
+1), which appeared with e594a56, is caught by the `ciip_refs` run since its
+third session (a 64x64 CTU of 8x8 CUs with reconstruction that meets the
+reference loads). With every register starting at one, the RTL bench stops at
+time 0 on the `sram_128x64` single-port assertion, before reset takes hold; the
+bench starts from zero or random states only.
 
 ## Status
 
