@@ -80,3 +80,21 @@ not reached: most of what is left is the placement chain itself.
    floorplan check: 273 misses
    PASS  sdc          23 of 23 items passed, 198 s
    real	24m15.367s
+
+Content stamps and the generator equivalence
+--------------------------------------------
+
+Commit 13ddb6b made the stages depend on content stamps and added the planar generator's
+equivalence check and its failing case to the last step of ``make ci``. ``.ci/run`` on a clean
+clone with an empty ``HOME`` passed in 27 min 25 s, beside a placement of 8 threads and three
+OpenROAD sessions of other work. The equivalence check (BMC of 31 frames and the proof) and its
+mutant ran beside the early sign-off and the failing floorplan case.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 318 s
+   FAIL generator equivalence: line_read_enable differs in frame 7
+   PASS generator equivalence bad case: the mutant fails the BMC and the proof
+   PASS generator equivalence: planar_generator.sv matches d420166
+   PASS  sdc          23 of 23 items passed, 164 s
+   real	27m25.563s
