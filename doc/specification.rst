@@ -630,6 +630,13 @@ net that still reaches the SRAM 55 ps before the earliest register at FF, by an 
 that the trunk net takes one pin and no wire. BUFx4 cells in front of the gates then bring every
 SRAM to 55 ps before the earliest register at FF, within 10 ps.
 
+Three register gates take their enable from a data input port (``orig_gate`` from
+``orig_valid``, ``skid_gate`` and ``entry_gate`` from ``pred_valid``). Their clock pins sit a
+subtree ahead of their registers, while the port budgets count from the register mean, so the
+logic between the port and each enable is moved next to its gate after the tree is built, or
+copied where a cell also feeds other logic. The registered side inputs of that logic then carry
+the long wire (``runs/port_gates_t10.rst``).
+
 This common lead protects the SRAM inputs, whose hold requirement is 50 ps, but some SRAMs need
 less of it and pay with setup at SS on their gate enable and data inputs. An SRAM whose gate
 enable or inputs miss setup at SS therefore gets more BUFx4 cells in front of its gate, until the

@@ -354,4 +354,12 @@ puts [format "cts: clock tree done in %.1f min" [expr {([clock seconds] - $start
 # without them.
 repair_design
 
+# Port-fed clock gates
+# A gate whose enable comes from a data input port sits a subtree ahead of its registers, so its
+# enable logic moves or is copied next to it, where the registered side inputs have the time.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints flow
+source [file join $scripts_dir port_gates.tcl]
+
 source [file join $scripts_dir cts_pclk.tcl]
