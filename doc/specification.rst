@@ -624,18 +624,18 @@ BUFx4 cells, each round measures the step of the four delay cells (BUFx2 and BUF
 about 22, 30, 27 and 36 ps at SS) and gives each group the set of cells that comes closest to its
 gap.
 
-Each SRAM gate (ICGx3, placed 7 um in front of its SRAM's clock pin) hangs on the latest trunk
-net that still reaches the SRAM 55 ps before the earliest register at FF, by an estimate of
-0.22 ps per um of line and 30 ps for the gate. A BUFx8 at the trunk buffer starts the line, so
-that the trunk net takes one pin and no wire. BUFx4 cells in front of the gates then bring every
-SRAM to 55 ps before the earliest register at FF, within 10 ps.
-
 Three register gates take their enable from a data input port (``orig_gate`` from
 ``orig_valid``, ``skid_gate`` and ``entry_gate`` from ``pred_valid``). Their clock pins sit a
 subtree ahead of their registers, while the port budgets count from the register mean, so the
 logic between the port and each enable is moved next to its gate after the tree is built, or
 copied where a cell also feeds other logic. The registered side inputs of that logic then carry
 the long wire (``runs/port_gates_t10.rst``).
+
+Each SRAM gate (ICGx3, placed 7 um in front of its SRAM's clock pin) hangs on the latest trunk
+net that still reaches the SRAM 55 ps before the earliest register at FF, by an estimate of
+0.22 ps per um of line and 30 ps for the gate. A BUFx8 at the trunk buffer starts the line, so
+that the trunk net takes one pin and no wire. BUFx4 cells in front of the gates then bring every
+SRAM to 55 ps before the earliest register at FF, within 10 ps.
 
 This common lead protects the SRAM inputs, whose hold requirement is 50 ps, but some SRAMs need
 less of it and pay with setup at SS on their gate enable and data inputs. An SRAM whose gate
