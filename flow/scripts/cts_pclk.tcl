@@ -1,5 +1,6 @@
 # APB clock delay line and shift-mode hold
 source [file join $scripts_dir hold_keepout.tcl]
+source [file join $scripts_dir hold_unshare.tcl]
 
 # APB clock delay line
 # In shift both clocks come from the tester in phase, and the pclk tree alone reaches its registers
@@ -153,6 +154,8 @@ detailed_placement
 estimate_parasitics -placement
 set existing [hold_keepout_begin]
 repair_timing -hold -hold_margin [dict get $hold_margin cts]
+trim_hold_cells [dict get $hold_margin cts] 0
+unshare_hold_cells [dict get $hold_margin cts] 0
 hold_keepout_end $existing
 detailed_placement
 optimize_mirroring

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] session.tcl]
 source [file join $scripts_dir .. tech margins.tcl]
 source [file join $scripts_dir hold_keepout.tcl]
+source [file join $scripts_dir hold_unshare.tcl]
 
 open_checkpoint 4_cts {ss ff}
 set ::clock_tree_built 1
@@ -41,6 +42,8 @@ if {![info exists ::env(PNR_GRT_REPAIR)] || $::env(PNR_GRT_REPAIR) ne "0"} {
   estimate_parasitics -placement
   set existing [hold_keepout_begin]
   repair_timing -hold -hold_margin $hold_target
+  trim_hold_cells $hold_target [dict get $setup_margin global_route]
+  unshare_hold_cells $hold_target [dict get $setup_margin global_route]
   hold_keepout_end $existing
   detailed_placement
   global_route -end_incremental -congestion_report_file $pnr_dir/5_1_grt_congestion_repaired.rpt
