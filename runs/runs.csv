@@ -35,3 +35,4 @@ cts_t10,bac10c8,cts,-180.0,-31071.0,,,,,,"trial on route_r7 placement, 8 threads
 route_r7_signoff,bac10c8,sign-off,-102.2,,-1.4,,8,16861,,"signoff run -j 6 on route_r7 final block (ECO repair off), 68 min: SIGNOFF FAIL; drc passes; open electrical (88 slew pins at SS), slack (output setup -30.7 ps, hold -1.4 ps FF), clocks (14 pins 74.6 ps at TT), routing (8 M4 spacing)"
 port_gates_t10,4eb35b9,cts,-182.7,-34833.1,14.6,,,,,"port_gates.tcl on cts_t10 tree: orig_gate ENA -189.4 -> +114.1 ps, skid and entry gates positive; 3 min, 3 threads"
 hold_trim_t10,9784961,cts,-189.4,-33029.3,14.8,,,,,"trim_hold_cells then unshare_hold_cells on cts_t10 tree: 116 cells trimmed, failing endpoints 1309 -> 1241; 3 min 43 s"
+route_r8_cts,713d242,cts,-62.2,-18588.6,15.0,,,16956.8,128868,"make signoff in a clean clone (synthesis and placement at 61eb510: 109,189 cells, placed +6.0 ps, 119,800 cells); skew 39.2 ps at SS, port registers within 15.6 ps, orig_gate enable -198.0 -> +35.5 ps, 4,535 hold buffers, line buffer input hold 13.4 ps at FF; 46 min"

@@ -1,0 +1,69 @@
+Run route_r8: registered generator ports, a lead per SRAM and port-fed gates
+============================================================================
+
+Run ``route_r8`` is ``make signoff PNR_THREADS=8`` in a clean clone, started at commit 61eb510
+(synthesis and placement) and continued at commit 713d242 from the clock tree on, when the
+port-fed gate step landed. The content stamps kept synthesis and placement, and the clock tree
+stage ran again. It is the first run with the planar generator's registered macro ports
+(e594a56), the macro stacking gap (ff0174f), the lead per SRAM (4eb35b9), the leaf buffer
+placement (61eb510) and the port-fed gate enables (9784961). The hold cell trim (71799b4) came
+later and is not in it.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gave 109,189 cells (37,279 um2), 399 more than route_r7's 108,790, for the new port
+registers and their window. The placed block has 119,800 cells (15,800.9 um2 of standard cells,
+SLVT 2.6%) and its setup slack at SS is +6.0 ps with no negative endpoint, where route_r7 placed
+at -13.9 ps. Synthesis to the placed block took 46 min 35 s at 8 threads.
+
+Clock tree
+----------
+
+.. code-block:: text
+
+   cts: 41 leaf buffers moved to the centre of their registers
+   cts: balanced: registers 432.9 to 472.1 ps at SS (skew 39.2 ps, mean 448.5 ps), group means 437.5 to 456.9 ps
+   cts: balanced: gated mean 448.1 ps, ungated mean 449.3 ps, port registers 1858 within 15.6 ps of the mean
+   port gates: candidates.orig_gate.icg from orig_valid: enable -198.0 -> 35.5 ps at SS, ... 2 copied
+   port gates: candidates.entry_gate.icg from pred_valid: enable -60.5 -> 25.7 ps at SS, ... 2 copied
+   [INFO RSZ-0032] Inserted 4535 hold buffers.
+   cts: legalised: SRAMs 182.1 to 239.4 ps at FF, registers from 227.7 ps (mean 239.2 ps),
+        worst SRAM input hold 13.4 ps (planar_unit.line_buffer\[0\].memory.macro), 3 misses
+   timing: worst setup slack -62.2 ps, total negative slack -18588.6 ps
+   cts: shift mode: worst hold slack 15.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - at the clock tree
+     - route_r7
+     - route_r8
+   * - worst setup at SS
+     - -188.2 ps
+     - -62.2 ps
+   * - total negative slack at SS
+     - -71,312.7 ps
+     - -18,588.6 ps
+   * - register skew at SS
+     - 46.6 ps
+     - 39.2 ps (target 40)
+   * - port registers from the mean at SS
+     - 28.5 ps
+     - 15.6 ps
+   * - worst clock net slew at SS (placement estimate)
+     - 107.4 ps
+     - 64.4 ps
+   * - hold cells of the FF repair
+     - 6,930
+     - 4,535
+   * - cells
+     - 127,742
+     - 128,868
+
+
+The worst setup paths are now inside the transform datapath (``datapath.block_intra``) and the
+planar engine's adder stage, which the global-route repair is there for. The three line buffers
+end 0.6 to 1.6 ps under the tree stage's 15 ps hold margin on their inputs at FF after
+legalisation (13.4 ps worst), since their ports now come straight from flops and each was moved
+2 to 3 cells later for its enable. That is still 13.4 ps of hold slack. The stage took 46 minutes.
