@@ -192,6 +192,12 @@ if {[llength [find_timing_paths -path_delay min -from [get_clocks clk] -to [get_
 # every functional setup path from this repair.
 set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock clk]
 set_false_path -hold -from [all_registers -clock pclk] -to [all_registers -clock pclk]
+
+# func bounds every crossing to one core period, which shift's 10 ns would hide from the repair.
+# Kept here, the repair leaves room for it: in run route_r8 four HB4 cells of this repair on one
+# APB-to-core path took it to -42.8 ps at SS.
+set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 909 -from [get_clocks pclk] -to [get_clocks clk]
 puts [format "cts: shift mode before repair: worst hold slack %.1f ps" [worst_slack -min]]
 set existing [hold_keepout_begin]
 repair_timing -hold -hold_margin [dict get $hold_margin cts]
