@@ -67,3 +67,27 @@ planar engine's adder stage, which the global-route repair is there for. The thr
 end 0.6 to 1.6 ps under the tree stage's 15 ps hold margin on their inputs at FF after
 legalisation (13.4 ps worst), since their ports now come straight from flops and each was moved
 2 to 3 cells later for its enable. That is still 13.4 ps of hold slack. The stage took 46 minutes.
+
+Global route
+------------
+
+Setup at SS read -126.8 ps on the global routes before repair (route_r7 -210.6 ps). The repair
+took it to -64.7 ps and -28,801.8 ps in total (route_r7 -74.9 and -43,331.4), with 2,736 cells
+resized (2,624 Vt swaps) and 22 buffers, SLVT 4.4% of 129,089 cells. No overflow. The stage took
+about 35 minutes.
+
+.. code-block:: text
+
+   timing: worst setup slack -64.7 ps, total negative slack -28801.8 ps
+   timing: group reworked worst setup slack -49.0 ps
+   timing: group path delay worst setup slack -42.8 ps
+
+The worst endpoints are control registers of the candidate store (``entry_fits``, ``next_lists``,
+``next_dir``, -60 to -65 ps) and the planar engine's adder stage (-48 ps). The repair worked on 184
+of its 1,840 violating endpoints, the 10% it is set to.
+
+One crossing path got worse than at the tree: ``registers.request_index[0]`` (pclk) to
+``bcw_ld[22]`` misses func's one-period bound by 42.8 ps, because the shift-mode hold repair of
+the tree stage put four HB4 cells on it (440 ps at SS), where shift's 10 ns period hid the bound.
+That repair now keeps the bound in its session (commit b4d9ea2, not in this run). The ECO stage
+times func only and may take those cells off again, which sign-off's shift hold would show.
