@@ -23,34 +23,36 @@ ECO repair off; `runs/route_r7.rst`), which ended SIGNOFF FAIL with its DRC,
 LVS, crossings, equivalence, gate-level simulation, power and IR checks
 passing. Since then the planar generator's macro ports are registered (RTL
 commit e594a56), each SRAM gets its own clock lead, stacked macros stand apart,
-and clock leaf buffers sit at their registers; run `route_r8` takes them
-through the flow and had not finished when this was written. Figures name
+clock leaf buffers sit at their registers and the enable logic of port-fed
+clock gates sits at its gate. Run `route_r8` (`runs/route_r8.rst`), `make
+signoff` in a clean clone, takes them through the flow; it had reached
+detailed routing when this was written. Figures name
 their run, and each run names its commit in `runs/runs.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| worst setup slack at SS, placed | -45 ps or better | -13.9 ps | `route_r7` (b2689d3) |
-| worst setup slack at SS, after the clock tree | 0 | **-188.2 ps** (total -71,313 ps); **-180.0 ps** (total -31,071 ps) with a lead per SRAM | `route_r7` (82e7f3e), trial `cts_t10` |
-| worst setup slack at SS, after global-route repair | 0 | **-74.9 ps** | `route_r7` (4de3085) |
+| worst setup slack at SS, placed | -45 ps or better | +6.0 ps (-13.9 ps in `route_r7`) | `route_r8` (61eb510) |
+| worst setup slack at SS, after the clock tree | 0 | **-62.2 ps** (total -18,589 ps; `route_r7` -188.2 and -71,313) | `route_r8` (713d242) |
+| worst setup slack at SS, after global-route repair | 0 | **-64.7 ps** (total -28,802 ps; `route_r7` -74.9 and -43,331) | `route_r8` (713d242) |
 | worst setup slack at SS, routed (sign-off) | 0 | **-102.2 ps** (1,549 endpoints), ECO repair off | `route_r7` |
 | worst output setup slack at SS (sign-off) | 0 | **-30.7 ps** at `recon_ready` | `route_r7` |
 | worst hold slack (sign-off, func and shift) | 0 | **-1.4 ps** at FF (7 endpoints); SS and TT pass | `route_r7` |
 | hold and removal in shift (sign-off) | 0 | pass at SS and TT (-223.5 and -275.2 ps in `route_r6`) | `route_r7` |
-| register clock skew at SS, clock tree | 40 ps | **46.6 ps** (156.6 in `route_r6`) | `route_r7` |
+| register clock skew at SS, clock tree | 40 ps | 39.2 ps (46.6 in `route_r7`, 156.6 in `route_r6`) | `route_r8` |
 | port registers from their mean clock arrival (sign-off) | 45.45 ps | pass (81.8 ps in `route_r6`) | `route_r7` |
 | clock-pin slew at TT (sign-off) | 60 ps | **74.6 ps** on 14 of 14,088 pins | `route_r7` |
 | data pin slew (sign-off) | 320 ps | **420.1 ps** on 88 pins at SS, ECO repair off | `route_r7` |
-| SRAM input hold at FF, each SRAM clocked no later than the register mean | 15 ps | 17.1 ps, no SRAM late | trial `cts_t10` |
+| SRAM input hold at FF, each SRAM clocked no later than the register mean | 15 ps at the tree | **13.4 ps** (three line buffers under the margin after legalisation), no SRAM late | `route_r8` (clock tree) |
 | routing violations | 0 | **8**, all M4 spacing at a macro pin next to an abutting macro (fixed in ff0174f, not yet routed) | `route_r7` |
 | DRC deck | clean | pass | `route_r7` |
 | worst setup slack at SS, synthesis | +150 ps margin | +147.5 ps (RTL of d420166); +145.2 ps (RTL of e594a56) | `route_r7`; `make synth` at e594a56 |
-| cells | planned 109,587, size bar 144,000 | 108,790 at synthesis, 118,210 placed, 127,919 after global route | `route_r7` |
+| cells | planned 109,587, size bar 144,000 | 109,189 at synthesis, 119,800 placed, 129,089 after global route | `route_r8` |
 | SRAM macros | 18 | 18 | `route_r7` |
 | decision after the first block, 32x32 CU, six bi-predicted candidates | 800 cycles | 782 | bench `test=workload`, commits 90684cc and e594a56 |
 | last final block after the first block | 864 cycles | 862 | bench `test=workload`, commits 90684cc and e594a56 |
 | outline | die at most 77,300 um2, fixed | 303.264 x 254.88 um (77,296 um2) | `route_r7` (floorplan) |
 | starting utilisation | 52% | 51.9% | `route_r7` (floorplan) |
-| SLVT share | 25% of cells | 4.5% after global route | `route_r7` |
+| SLVT share | 25% of cells | 4.4% after global route | `route_r8` |
 | scan | 16 chains | 16 chains of 879 and 880 flops, 3 lockup latches, every chain ends in clk | `route_r7` (placement) |
 | mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `route_r7` sign-off (RTL of d420166); `signoff run --only mutants` on e594a56 with the bench of this commit |
 | line and branch coverage | 90% | pass | `route_r7` (sign-off) |
