@@ -56,11 +56,14 @@ therefore lists every stage.
      - ``pnr/3_place.odb``
      - scan chains and the enable tree, repair, legalisation, closing checks
    * - ``cts``
-     - ``cts.tcl``, ``cts_pclk.tcl``
+     - ``cts.tcl``, ``clock_trunk.tcl``, ``clock_balance.tcl``,
+       ``port_gates.tcl``, ``cts_pclk.tcl``, ``hold_unshare.tcl``
      - ``pnr/4_cts.odb``
-     - register tree, SRAM branch, APB clock delay line, repair at SS and FF
+     - register tree, leaf buffers at their registers, balance, SRAM branch
+       with a lead per SRAM, enable logic of port-fed gates, APB clock delay
+       line, hold repair at FF with its cells trimmed off setup paths
    * - ``global-route``
-     - ``global_route.tcl``, ``hold_keepout.tcl``
+     - ``global_route.tcl``, ``hold_keepout.tcl``, ``hold_unshare.tcl``
      - ``pnr/5_1_grt.odb``
      - global routing, then repair on its parasitics
    * - ``route``
