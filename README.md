@@ -103,19 +103,21 @@ Closed:
 
 Open (each with its figures in `signoff/pending`):
 
-- setup: -102.2 ps at sign-off on `route_r7` with the ECO repair off. The SRAM
-  clock gates' enables lose to the early SRAM clock. A lead per SRAM
-  (trial `cts_t10`, `runs/cts_t10.rst`) clears the prediction stores and the
-  corner map; the line buffers needed registered ports (e594a56, not yet
-  placed). Left after that at the tree: the port-fed clock gate
-  `candidates.orig_gate` (-192 ps), whose enable logic sits 260 um from its
-  port and gate, and hold cells of the FF repair on setup paths
-- clock-pin slew at TT (14 pins at 74.6 ps from a far leaf buffer), data-pin
-  slew (88 pins, the ECO repair was off), FF hold (-1.4 ps) and the output
-  setup at `recon_ready` (-30.7 ps) on `route_r7`
-- detailed routing: `route_r7`'s router left 8 violations after 64 iterations
-  (3 h 17 min, up to 44.7 GB at 8 threads), all from abutting macros, which
-  now stand 0.432 um apart
+- setup: `route_r8` reached -64.7 ps at SS after global-route repair (-28,802 ps
+  in total), led by control registers of the candidate store fed from
+  `pred_data`, whose capture clock on the global routes reads 77 ps ahead of
+  the register mean that the port budgets count from (39.2 ps of skew at the
+  tree on placement estimates), and by the planar engine's adder stage at
+  -48 ps; one pclk-to-clk crossing at -42.8 ps carries four hold cells of the
+  shift repair, which now keeps func's bound (b4d9ea2, not in `route_r8`)
+- the hold cell trim (71799b4) is measured on a trial tree only
+- SRAM input hold at the tree: the three line buffers keep 13.4 to 14.4 ps at
+  FF against the 15 ps margin in `route_r8`
+- `route_r8`'s detailed routing, ECO, sign-off and views had not finished
+  when this was written; `route_r7`'s sign-off misses (clock-pin slew at TT,
+  data-pin slew with the ECO off, FF hold -1.4 ps, output setup at
+  `recon_ready` -30.7 ps, 8 routing violations) have fixes in `route_r8` that
+  are not yet measured after routing
 - the ECO stage repairs route_r6's routed block from -132.6 ps to -87.5 ps of
   setup and -66.0 ps to -4.4 ps of hold before its router, but the router's
   incremental pass still walks the whole block (`runs/eco_r6.rst`)
@@ -126,9 +128,10 @@ Open (each with its figures in `signoff/pending`):
 - flat timing and the clock-slew check on a routed tree wait for the next
   routed run, and `runs/signoff.csv` for a whole run with `--record`
 - `make signoff` from a clean checkout takes about 7 hours (synthesis and
-  placement 50 min, tree 30 to 60 min, global route 55 min, detailed route
-  2 to 3 h, ECO and fill, the sign-off run 68 min at 6 jobs), against the one
-  session it must fit in
+  placement 47 min, tree 46 min, global route 35 min, detailed route 2.5 to
+  3 h at 8 threads and up to 44 GB, ECO and fill, the sign-off run 68 min at
+  6 jobs), against the one session it must fit in; the content stamps let a
+  build folder resume it across sessions
 
 ## Building
 
