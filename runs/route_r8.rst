@@ -91,3 +91,38 @@ One crossing path got worse than at the tree: ``registers.request_index[0]`` (pc
 the tree stage put four HB4 cells on it (440 ps at SS), where shift's 10 ns period hid the bound.
 That repair now keeps the bound in its session (commit b4d9ea2, not in this run). The ECO stage
 times func only and may take those cells off again, which sign-off's shift hold would show.
+
+Detailed route
+--------------
+
+With the stacked macros 0.432 um apart the router converged: 0 violations after seven iterations
+in 2 h 18 min at 8 threads (peak 43.4 GB), where route_r7 stopped at the same 8 violations from
+its ninth iteration to its 64th (3 h 17 min).
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - minutes
+   * - 0
+     - 27,437
+     - 43.0
+   * - 1
+     - 3,574
+     - 55.1
+   * - 2
+     - 2,137
+     - 22.7
+   * - 3
+     - 74
+     - 10.4
+   * - 4 and 5 (guides tiles)
+     - 6
+     - 3.1
+   * - 6 (stubborn tiles)
+     - 0
+     - 4.0
+
+
+The ECO stage followed at 03:51.

@@ -37,3 +37,4 @@ port_gates_t10,4eb35b9,cts,-182.7,-34833.1,14.6,,,,,"port_gates.tcl on cts_t10 t
 hold_trim_t10,9784961,cts,-189.4,-33029.3,14.8,,,,,"trim_hold_cells then unshare_hold_cells on cts_t10 tree: 116 cells trimmed, failing endpoints 1309 -> 1241; 3 min 43 s"
 route_r8_cts,713d242,cts,-62.2,-18588.6,15.0,,,16956.8,128868,"make signoff in a clean clone (synthesis and placement at 61eb510: 109,189 cells, placed +6.0 ps, 119,800 cells); skew 39.2 ps at SS, port registers within 15.6 ps, orig_gate enable -198.0 -> +35.5 ps, 4,535 hold buffers, line buffer input hold 13.4 ps at FF; 46 min"
 route_r8_grt,713d242,global route,-64.7,-28801.8,10.1,0,,16989.8,129089,"-126.8 ps before repair; 2,736 resized (2,624 Vt swaps), 22 buffers; SLVT 4.4%; bcw_ld[22] crossing -42.8 ps from shift hold cells; 35 min"
+route_r8_drt,713d242,detailed route,,,,,0,,,"router converged, 0 violations after 7 iterations, 2 h 18 min at 8 threads, peak 43.4 GB (route_r7: 8 violations after 64 iterations, 3 h 17 min)"
