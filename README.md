@@ -25,8 +25,8 @@ passing. Since then the planar generator's macro ports are registered (RTL
 commit e594a56), each SRAM gets its own clock lead, stacked macros stand apart,
 clock leaf buffers sit at their registers and the enable logic of port-fed
 clock gates sits at its gate. Run `route_r8` (`runs/route_r8.rst`), `make
-signoff` in a clean clone, takes them through the flow; it had reached
-detailed routing when this was written. Figures name
+signoff` in a clean clone, takes them through the flow; it had routed
+the block and reached its ECO stage when this was written. Figures name
 their run, and each run names its commit in `runs/runs.csv`.
 
 | target | limit | measured | run |
@@ -43,7 +43,7 @@ their run, and each run names its commit in `runs/runs.csv`.
 | clock-pin slew at TT (sign-off) | 60 ps | **74.6 ps** on 14 of 14,088 pins | `route_r7` |
 | data pin slew (sign-off) | 320 ps | **420.1 ps** on 88 pins at SS, ECO repair off | `route_r7` |
 | SRAM input hold at FF, each SRAM clocked no later than the register mean | 15 ps at the tree | **13.4 ps** (three line buffers under the margin after legalisation), no SRAM late | `route_r8` (clock tree) |
-| routing violations | 0 | **8**, all M4 spacing at a macro pin next to an abutting macro (fixed in ff0174f, not yet routed) | `route_r7` |
+| routing violations | 0 | 0 from the router after seven iterations (2 h 18 min at 8 threads), not yet through sign-off; `route_r7` left 8 at abutting macros | `route_r8` |
 | DRC deck | clean | pass | `route_r7` |
 | worst setup slack at SS, synthesis | +150 ps margin | +147.5 ps (RTL of d420166); +145.2 ps (RTL of e594a56) | `route_r7`; `make synth` at e594a56 |
 | cells | planned 109,587, size bar 144,000 | 109,189 at synthesis, 119,800 placed, 129,089 after global route | `route_r8` |
@@ -113,8 +113,8 @@ Open (each with its figures in `signoff/pending`):
 - the hold cell trim (71799b4) is measured on a trial tree only
 - SRAM input hold at the tree: the three line buffers keep 13.4 to 14.4 ps at
   FF against the 15 ps margin in `route_r8`
-- `route_r8`'s detailed routing, ECO, sign-off and views had not finished
-  when this was written; `route_r7`'s sign-off misses (clock-pin slew at TT,
+- `route_r8` routed to 0 violations; its ECO, sign-off and views had not
+  finished when this was written; `route_r7`'s sign-off misses (clock-pin slew at TT,
   data-pin slew with the ECO off, FF hold -1.4 ps, output setup at
   `recon_ready` -30.7 ps, 8 routing violations) have fixes in `route_r8` that
   are not yet measured after routing
