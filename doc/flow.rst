@@ -71,7 +71,7 @@ therefore lists every stage.
      - ``pnr/5_2_route.odb``
      - detailed routing on M2 to M7
    * - ``eco``
-     - ``eco.tcl``
+     - ``eco.tcl``, ``eco_route.tcl``, ``eco_report.tcl``
      - ``pnr/5_3_eco.odb``
      - extracted timing at SS and FF, then setup and hold repair with a
        bounded reroute unless ``PNR_ECO=0``

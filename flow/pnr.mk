@@ -67,9 +67,12 @@ $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_grt.odb $(call stamp,route) $(TECH_OUTP
 # every later one works on the old markers of the whole block as well.
 PNR_ECO_ROUTE_ITERATIONS ?= 1
 
-$(eval $(call stamp_rule,eco,flow/scripts/eco.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS) $(PNR_ROUTE_THREADS) $(PNR_ECO) $(PNR_ECO_ROUTE_ITERATIONS)))
+$(eval $(call stamp_rule,eco,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_report.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS) $(PNR_ROUTE_THREADS) $(PNR_ECO) $(PNR_ECO_ROUTE_ITERATIONS)))
 $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb $(call stamp,eco) $(TECH_OUTPUTS)
-	PNR_ECO_ROUTE_ITERATIONS=$(PNR_ECO_ROUTE_ITERATIONS) $(OPENROAD) -log $(PNR_DIR)/5_3_eco.log flow/scripts/eco.tcl
+	$(OPENROAD) -log $(PNR_DIR)/5_3_eco.log flow/scripts/eco.tcl || { rm -f $@; exit 1; }
+	PNR_ECO_ROUTE_ITERATIONS=$(PNR_ECO_ROUTE_ITERATIONS) $(OPENROAD) -log $(PNR_DIR)/5_3_eco_route.log \
+		flow/scripts/eco_route.tcl || { rm -f $@; exit 1; }
+	$(OPENROAD) -log $(PNR_DIR)/5_3_eco_report.log flow/scripts/eco_report.tcl
 
 $(eval $(call stamp_rule,finish,flow/scripts/finish.tcl $(PNR_COMMON),$(PNR_THREADS)))
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_3_eco.odb $(call stamp,finish) $(TECH_OUTPUTS)

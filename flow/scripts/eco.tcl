@@ -8,8 +8,8 @@ proc lap {part} {
   puts [format "eco: %s done at %.1f min" $part [expr {([clock seconds] - $::started) / 60.0}]]
 }
 
-set corners {ss tt ff}
-open_checkpoint 5_2_route $corners
+file delete -force $pnr_dir/5_3_eco_route.txt
+open_checkpoint 5_2_route {ss tt ff}
 set ::clock_tree_built 1
 set_layers routing
 set block [ord::get_db_block]
@@ -19,24 +19,7 @@ set block [ord::get_db_block]
 # saves it again after its own detailed route.
 save_checkpoint 5_3_eco
 
-# Extraction
-define_process_corner -ext_model_index 0 rcx
-proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::rcx_rules
-  write_spef $::pnr_dir/$name.spef
-  foreach corner $::corners {
-    read_spef -corner $corner $::pnr_dir/$name.spef
-  }
-}
-
-proc report_corners {when} {
-  foreach corner $::corners {
-    puts [format "eco: %s: %s setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" $when \
-      [string toupper $corner] \
-      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
-  }
-}
+source [file join $scripts_dir eco_timing.tcl]
 
 read_extraction 5_3_eco_before
 
@@ -310,39 +293,10 @@ puts "eco: guides kept on $guided nets"
 lap "placement and global route"
 
 # Detailed route
-# With wires on the block the router works incrementally: its first iteration routes only the
-# nets without wires and leaves the others as they lie, but it still visits the whole block. On
-# route_r6 it had not done a tenth in 7 minutes at 4 threads, at 16 GB in a session of its own and
-# 22 GB here. From the second iteration on it also rips up around every marker of the block, the
-# routing stage's old ones included, so PNR_ECO_ROUTE_ITERATIONS (1) ends it after the first. It
-# runs on the routing stage's PNR_ROUTE_THREADS, which bound its memory. A cell without a twin
-# needs the router's own pin access.
-if {[info exists ::env(PNR_ROUTE_THREADS)]} {
-  set_thread_count $::env(PNR_ROUTE_THREADS)
-}
-set route_iterations 1
-if {[info exists ::env(PNR_ECO_ROUTE_ITERATIONS)]} {
-  set route_iterations $::env(PNR_ECO_ROUTE_ITERATIONS)
-}
-set access [expr {[llength $orphans] ? {} : {-no_pin_access}}]
-detailed_route {*}$access \
-  -output_drc $pnr_dir/5_3_eco_drc.rpt \
-  -droute_end_iter $route_iterations \
-  -verbose 1
-set markers 0
-if {[file exists $pnr_dir/5_3_eco_drc.rpt]} {
-  set report [open $pnr_dir/5_3_eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $report]]
-  close $report
-}
-puts "eco: $markers routing violations left"
-lap "detailed route"
-
-check_supply
-save_checkpoint 5_3_eco
-
-read_extraction 5_3_eco
-report_timing_summary $pnr_dir/5_3_eco
-report_corners after
-report_cells
-lap "extraction and timing"
+# The router runs in a session of its own (eco_route.tcl). Here, beside three corners of timing and
+# their parasitics, it passed the machine's 47 GB in run route_r8 and was stopped. The request file
+# tells that session whether the new cells need the router's own pin access.
+set marker [open $pnr_dir/5_3_eco_route.txt w]
+puts $marker [expr {[llength $orphans] ? "pin_access" : "no_pin_access"}]
+close $marker
+save_checkpoint 5_3_eco_repaired

@@ -1,0 +1,43 @@
+# Detailed route of the nets that the ECO laid anew, in a session without timing
+source [file join [file dirname [info script]] session.tcl]
+
+set request $pnr_dir/5_3_eco_route.txt
+if {![file exists $request]} {
+  puts "eco route: nothing to route"
+  exit
+}
+set channel [open $request]
+set access [string trim [read $channel]]
+close $channel
+
+read_db $pnr_dir/5_3_eco_repaired.odb
+set_layers routing
+
+# With wires on the block the router works incrementally: its first iteration routes only the
+# nets without wires and leaves the others as they lie, but it still visits the whole block. From
+# the second iteration on it also rips up around every marker of the block, the routing stage's
+# old ones included, so PNR_ECO_ROUTE_ITERATIONS (1) ends it after the first. It runs on the
+# routing stage's PNR_ROUTE_THREADS.
+if {[info exists ::env(PNR_ROUTE_THREADS)]} {
+  set_thread_count $::env(PNR_ROUTE_THREADS)
+}
+set route_iterations 1
+if {[info exists ::env(PNR_ECO_ROUTE_ITERATIONS)]} {
+  set route_iterations $::env(PNR_ECO_ROUTE_ITERATIONS)
+}
+set options [expr {$access eq "no_pin_access" ? {-no_pin_access} : {}}]
+detailed_route {*}$options \
+  -output_drc $pnr_dir/5_3_eco_drc.rpt \
+  -droute_end_iter $route_iterations \
+  -verbose 1
+
+set markers 0
+if {[file exists $pnr_dir/5_3_eco_drc.rpt]} {
+  set report [open $pnr_dir/5_3_eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+}
+puts "eco route: $markers routing violations left"
+
+check_supply
+save_checkpoint 5_3_eco
