@@ -126,3 +126,25 @@ its ninth iteration to its 64th (3 h 17 min).
 
 
 The ECO stage followed at 03:51.
+
+ECO
+---
+
+Extracted by the flow, the routed block read as follows before the repair (func):
+
+.. code-block:: text
+
+   eco: before: SS setup -88.5 ps (total -29730.6), hold 15.9 ps (total 0.0)
+   eco: before: TT setup 36.7 ps (total 0.0), hold 8.7 ps (total 0.0)
+   eco: before: FF setup 96.5 ps (total 0.0), hold -1.2 ps (total -2.1)
+   eco: after setup repair: worst setup slack -43.8 ps, worst hold slack -1.2 ps
+   eco: delay cells, round 1: 1, worst hold slack 0.1 ps
+   eco: 3 cells added, 2334 threshold-voltage swaps, 103 moved, resized or reconnected; 312 nets to route again
+
+Setup lost 23.8 ps from the global routes to the routed block (-64.7 to -88.5 ps at SS), where
+route_r7 lost 27.9 ps. The repair took it to -43.8 ps on the ECO's own timing in 12 minutes. The
+router then started in the same session, beside three corners of timing and their parasitics,
+passed the machine's 47 GB and was killed by the kernel (49.0 GB resident). The router now runs in
+a session of its own (commit 547acd6), and the stage was run again from the routed block with
+``make -o`` on the earlier checkpoints, since the pull of that commit into the run's clone also
+brought tree-stage changes that the run does not carry.
