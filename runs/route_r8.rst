@@ -148,3 +148,5 @@ passed the machine's 47 GB and was killed by the kernel (49.0 GB resident). The 
 a session of its own (commit 547acd6), and the stage was run again from the routed block with
 ``make -o`` on the earlier checkpoints, since the pull of that commit into the run's clone also
 brought tree-stage changes that the run does not carry.
+That pull first restarted the tree stage, which was stopped within a minute; its log
+(``4_cts.log``) was overwritten then, so the tree figures above are the ones read from it before.
