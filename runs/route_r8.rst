@@ -150,3 +150,11 @@ a session of its own (commit 547acd6), and the stage was run again from the rout
 brought tree-stage changes that the run does not carry.
 That pull first restarted the tree stage, which was stopped within a minute; its log
 (``4_cts.log``) was overwritten then, so the tree figures above are the ones read from it before.
+
+The rerun repaired the same way (setup -43.8 ps and hold +0.1 ps on the ECO's timing, 312 nets to
+route again) and saved the block. The router in its own session then passed 45 GB as well and
+reported 1,883,665 violations at 30% of its first pass, where the routed block had none, so it was
+stopped at 04:42. Its session had read the saved block with the guides of the 312 nets only and
+routed with ``-no_pin_access``. Why the router sees the untouched routed nets as violating after
+the save and load was not found in this run. The block then went to fill and the GDS with
+``PNR_ECO=0``, so that the routed, unrepaired block can be signed off for its figures.
