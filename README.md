@@ -25,8 +25,9 @@ passing. Since then the planar generator's macro ports are registered (RTL
 commit e594a56), each SRAM gets its own clock lead, stacked macros stand apart,
 clock leaf buffers sit at their registers and the enable logic of port-fed
 clock gates sits at its gate. Run `route_r8` (`runs/route_r8.rst`), `make
-signoff` in a clean clone, takes them through the flow; it had routed
-the block and reached its ECO stage when this was written. Figures name
+signoff` in a clean clone, takes them through the flow; it routed the
+block clean and was going to the GDS without the ECO repair when this was
+written. Figures name
 their run, and each run names its commit in `runs/runs.csv`.
 
 | target | limit | measured | run |
@@ -35,6 +36,7 @@ their run, and each run names its commit in `runs/runs.csv`.
 | worst setup slack at SS, after the clock tree | 0 | **-62.2 ps** (total -18,589 ps; `route_r7` -188.2 and -71,313) | `route_r8` (713d242) |
 | worst setup slack at SS, after global-route repair | 0 | **-64.7 ps** (total -28,802 ps; `route_r7` -74.9 and -43,331) | `route_r8` (713d242) |
 | worst setup slack at SS, routed (sign-off) | 0 | **-102.2 ps** (1,549 endpoints), ECO repair off | `route_r7` |
+| worst setup and hold slack, routed, the flow's extraction (func) | 0 | **-88.5 ps** setup at SS (-29,731 ps); hold +15.9, +8.7 and **-1.2 ps** at SS, TT and FF (route_r7: -102.8 ps and -1.0 ps) | `route_r8` (ECO stage, before repair) |
 | worst output setup slack at SS (sign-off) | 0 | **-30.7 ps** at `recon_ready` | `route_r7` |
 | worst hold slack (sign-off, func and shift) | 0 | **-1.4 ps** at FF (7 endpoints); SS and TT pass | `route_r7` |
 | hold and removal in shift (sign-off) | 0 | pass at SS and TT (-223.5 and -275.2 ps in `route_r6`) | `route_r7` |
@@ -113,14 +115,18 @@ Open (each with its figures in `signoff/pending`):
 - the hold cell trim (71799b4) is measured on a trial tree only
 - SRAM input hold at the tree: the three line buffers keep 13.4 to 14.4 ps at
   FF against the 15 ps margin in `route_r8`
-- `route_r8` routed to 0 violations; its ECO, sign-off and views had not
-  finished when this was written; `route_r7`'s sign-off misses (clock-pin slew at TT,
+- `route_r8` routed to 0 violations and was being filled and streamed with
+  the ECO repair off when this was written; its sign-off and views had not
+  run; `route_r7`'s sign-off misses (clock-pin slew at TT,
   data-pin slew with the ECO off, FF hold -1.4 ps, output setup at
   `recon_ready` -30.7 ps, 8 routing violations) have fixes in `route_r8` that
   are not yet measured after routing
-- the ECO stage repairs route_r6's routed block from -132.6 ps to -87.5 ps of
-  setup and -66.0 ps to -4.4 ps of hold before its router, but the router's
-  incremental pass still walks the whole block (`runs/eco_r6.rst`)
+- the ECO stage: its repair takes `route_r8`'s routed block from -88.5 to
+  -43.8 ps of setup and from -1.2 to +0.1 ps of hold at FF in 12 minutes, but
+  its router cannot finish: beside the timing session it passed the
+  machine's 47 GB and was killed, and in a session of its own (547acd6) it
+  read 1.9 million markers on the clean block at 45 GB and was stopped
+  (`runs/route_r8.rst`); `route_r8` goes to the GDS unrepaired
 - the RC correlation: per-layer capacitance within 2.3% and the clock-net
   estimate within 0.1% with the fitted values, but only 63.3% of the 1,000
   worst endpoints within 15 ps (`runs/correlation.rst`)
