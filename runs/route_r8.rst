@@ -158,3 +158,11 @@ stopped at 04:42. Its session had read the saved block with the guides of the 31
 routed with ``-no_pin_access``. Why the router sees the untouched routed nets as violating after
 the save and load was not found in this run. The block then went to fill and the GDS with
 ``PNR_ECO=0``, so that the routed, unrepaired block can be signed off for its figures.
+
+Fill and GDS
+------------
+
+With ``PNR_ECO=0`` the ECO stage passed the routed block on (``eco route: nothing to route``,
+``eco report: no repair``), and the finish stage filled it (223,315 fillers) and streamed it with
+197,906 router patches on 132,896 routed nets, in 17 minutes. ``runs/route.png`` is drawn from that
+GDS. The sign-off run and the views of this block did not run in this session.

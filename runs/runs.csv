@@ -38,3 +38,4 @@ hold_trim_t10,9784961,cts,-189.4,-33029.3,14.8,,,,,"trim_hold_cells then unshare
 route_r8_cts,713d242,cts,-62.2,-18588.6,15.0,,,16956.8,128868,"make signoff in a clean clone (synthesis and placement at 61eb510: 109,189 cells, placed +6.0 ps, 119,800 cells); skew 39.2 ps at SS, port registers within 15.6 ps, orig_gate enable -198.0 -> +35.5 ps, 4,535 hold buffers, line buffer input hold 13.4 ps at FF; 46 min"
 route_r8_grt,713d242,global route,-64.7,-28801.8,10.1,0,,16989.8,129089,"-126.8 ps before repair; 2,736 resized (2,624 Vt swaps), 22 buffers; SLVT 4.4%; bcw_ld[22] crossing -42.8 ps from shift hold cells; 35 min"
 route_r8_drt,713d242,detailed route,,,,,0,,,"router converged, 0 violations after 7 iterations, 2 h 18 min at 8 threads, peak 43.4 GB (route_r7: 8 violations after 64 iterations, 3 h 17 min)"
+route_r8,713d242,detailed route,-88.5,-29730.6,-1.2,,0,,,"flow extraction before ECO (SS setup, FF hold); ECO repair -43.8 ps but its router failed (47 GB in one session, 1.9 M markers in its own); finish with PNR_ECO=0: 223,315 fillers, 197,906 patches, GDS; not signed off"

@@ -10,8 +10,8 @@ Yosys and OpenROAD Tcl flow for 909 ps (1.1 GHz) at SS 0.63 V 100 C.
 
 <img src="runs/route.png" alt="routed block" width="420">
 
-The picture is the routed block of run `route_r7` (flow of commit 4de3085, not
-signed off), drawn from its GDS by `flow/scripts/route_picture.py`: routing on M3 to M7 (M5 in red carries the vertical supply straps)
+The picture is the routed block of run `route_r8` (flow of commit 713d242, ECO
+repair off, not signed off), drawn from its GDS by `flow/scripts/route_picture.py`: routing on M3 to M7 (M5 in red carries the vertical supply straps)
 inside the die outline. `runs/place.png` shows the placed block with its four
 macro columns.
 
@@ -26,8 +26,7 @@ commit e594a56), each SRAM gets its own clock lead, stacked macros stand apart,
 clock leaf buffers sit at their registers and the enable logic of port-fed
 clock gates sits at its gate. Run `route_r8` (`runs/route_r8.rst`), `make
 signoff` in a clean clone, takes them through the flow; it routed the
-block clean and was going to the GDS without the ECO repair when this was
-written. Figures name
+block clean and streamed it without the ECO repair; its sign-off run is next. Figures name
 their run, and each run names its commit in `runs/runs.csv`.
 
 | target | limit | measured | run |
@@ -115,9 +114,8 @@ Open (each with its figures in `signoff/pending`):
 - the hold cell trim (71799b4) is measured on a trial tree only
 - SRAM input hold at the tree: the three line buffers keep 13.4 to 14.4 ps at
   FF against the 15 ps margin in `route_r8`
-- `route_r8` routed to 0 violations and was being filled and streamed with
-  the ECO repair off when this was written; its sign-off and views had not
-  run; `route_r7`'s sign-off misses (clock-pin slew at TT,
+- `route_r8` routed to 0 violations and reached its GDS with the ECO repair
+  off; its sign-off and views have not run; `route_r7`'s sign-off misses (clock-pin slew at TT,
   data-pin slew with the ECO off, FF hold -1.4 ps, output setup at
   `recon_ready` -30.7 ps, 8 routing violations) have fixes in `route_r8` that
   are not yet measured after routing
