@@ -71,10 +71,13 @@ therefore lists every stage.
      - ``pnr/5_2_route.odb``
      - detailed routing on M2 to M7
    * - ``eco``
-     - ``eco.tcl``, ``eco_route.tcl``, ``eco_report.tcl``
+     - ``eco_extract.tcl``, ``eco.tcl``, ``eco_route.tcl``,
+       ``eco_report.tcl``
      - ``pnr/5_3_eco.odb``
-     - extracted timing at SS and FF, then setup and hold repair with a
-       bounded reroute unless ``PNR_ECO=0``
+     - extraction in a session that saves nothing (it drops the router's
+       patches from the block), extracted timing at SS, TT and FF, slew,
+       setup and hold repair, and an incremental reroute of the touched nets
+       in a session of its own, unless ``PNR_ECO=0``
    * - ``finish``
      - ``finish.tcl``, ``gds.py``
      - ``pnr/6_final.odb``, ``.def``, ``.v``, ``.gds``

@@ -63,12 +63,13 @@ $(eval $(call stamp_rule,route,flow/scripts/route.tcl $(PNR_COMMON),$(PNR_ROUTE_
 $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_grt.odb $(call stamp,route) $(TECH_OUTPUTS)
 	$(OPENROAD) -log $(PNR_DIR)/5_2_route.log flow/scripts/route.tcl
 
-# Router iterations after the ECO. The first routes only the nets that lost their wires, and
-# every later one works on the old markers of the whole block as well.
-PNR_ECO_ROUTE_ITERATIONS ?= 1
+# Router iterations after the ECO. The router keeps every net that has wires and routes the
+# others; it stops early once no marker is left.
+PNR_ECO_ROUTE_ITERATIONS ?= 20
 
-$(eval $(call stamp_rule,eco,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_report.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS) $(PNR_ROUTE_THREADS) $(PNR_ECO) $(PNR_ECO_ROUTE_ITERATIONS)))
+$(eval $(call stamp_rule,eco,flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_report.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS) $(PNR_ROUTE_THREADS) $(PNR_ECO) $(PNR_ECO_ROUTE_ITERATIONS)))
 $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb $(call stamp,eco) $(TECH_OUTPUTS)
+	$(OPENROAD) -log $(PNR_DIR)/5_3_eco_extract.log flow/scripts/eco_extract.tcl || { rm -f $@; exit 1; }
 	$(OPENROAD) -log $(PNR_DIR)/5_3_eco.log flow/scripts/eco.tcl || { rm -f $@; exit 1; }
 	PNR_ECO_ROUTE_ITERATIONS=$(PNR_ECO_ROUTE_ITERATIONS) $(OPENROAD) -log $(PNR_DIR)/5_3_eco_route.log \
 		flow/scripts/eco_route.tcl || { rm -f $@; exit 1; }

@@ -14,14 +14,14 @@ set ::clock_tree_built 1
 set_layers routing
 set block [ord::get_db_block]
 
-# The routed block is saved as it came before extraction, since extract_parasitics drops the
-# router's patches (34,572 M2 minimum-area markers at sign-off in run route_r6). A repair below
-# saves it again after its own detailed route.
+# The routed block passes on as it came unless the repair below saves it again after its own
+# detailed route.
 save_checkpoint 5_3_eco
 
+# The parasitics come from eco_extract.tcl's session, since extraction drops the router's
+# patches from the block that this session saves for the router.
 source [file join $scripts_dir eco_timing.tcl]
-
-read_extraction 5_3_eco_before
+read_parasitics 5_3_eco_before
 
 # The SDC is read only now, since the port budgets' reference register is picked on the
 # parasitics loaded at that time. Picked without any, it made the recon_* hold paths read 45 ps
@@ -101,6 +101,16 @@ foreach inst [$block getInsts] {
 # The iteration limit ends only the work on the worst endpoint, and every other endpoint still
 # gets its pass, which took over 20 minutes on this block. Only the worst 5% of them are taken.
 global_route -start_incremental
+
+# Slew and capacitance first. route_r8's routed block had 272 pins over the 320 ps slew limit
+# at SS, on nets of 40 to 60 loads over 50 to 60 um whose extracted resistance (10.1 kohm on one)
+# the global routes had put at about two thirds: 291.6 ps at global route, 420.9 ps routed, and
+# 136.8 ps of wire on the worst setup path.
+repair_design
+puts [format "eco: after slew repair: %d slew and capacitance violations, worst setup slack %.1f ps" \
+  [electrical_violations] [worst_slack -max]]
+lap "slew repair"
+
 set skipped [cut_skipped_units]
 repair_timing -setup -setup_margin $setup_target -sequence sizeup,swap,vt_swap -skip_last_gasp \
   -repair_tns 5 -max_iterations 100

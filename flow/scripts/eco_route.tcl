@@ -13,15 +13,15 @@ close $channel
 read_db $pnr_dir/5_3_eco_repaired.odb
 set_layers routing
 
-# With wires on the block the router works incrementally: its first iteration routes only the
-# nets without wires and leaves the others as they lie, but it still visits the whole block. From
-# the second iteration on it also rips up around every marker of the block, the routing stage's
-# old ones included, so PNR_ECO_ROUTE_ITERATIONS (1) ends it after the first. It runs on the
-# routing stage's PNR_ROUTE_THREADS.
+# With wires on the block the router works incrementally: in its first three iterations it keeps
+# every net that has wires and routes only the others, which are the nets that the repair laid
+# anew and the only ones with guides. Later iterations rip up around the markers that are left.
+# It stops once none is left, or after PNR_ECO_ROUTE_ITERATIONS, and runs on the routing stage's
+# PNR_ROUTE_THREADS.
 if {[info exists ::env(PNR_ROUTE_THREADS)]} {
   set_thread_count $::env(PNR_ROUTE_THREADS)
 }
-set route_iterations 1
+set route_iterations 20
 if {[info exists ::env(PNR_ECO_ROUTE_ITERATIONS)]} {
   set route_iterations $::env(PNR_ECO_ROUTE_ITERATIONS)
 }
