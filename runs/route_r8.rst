@@ -165,4 +165,43 @@ Fill and GDS
 With ``PNR_ECO=0`` the ECO stage passed the routed block on (``eco route: nothing to route``,
 ``eco report: no repair``), and the finish stage filled it (223,315 fillers) and streamed it with
 197,906 router patches on 132,896 routed nets, in 17 minutes. ``runs/route.png`` is drawn from that
-GDS. The sign-off run and the views of this block did not run in this session.
+GDS.
+
+Sign-off of the unrepaired block
+--------------------------------
+
+``make signoff PNR_ECO=0`` with ``-o`` on the checkpoints up to the routed block ran
+``signoff run -j 8`` on that GDS in 56 minutes (05:32 to 06:28). The own checks and views that the
+target starts beside it were stopped at once, since without the ``-o`` options, which make does not
+pass on, they would have rebuilt the tree stage; they did not run on this block. The verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL bouzouki (not signed off): 23 passed; failed: routing, clocks; open: slack, electrical, record
+   fail pending/*: nothing fails under the pending row bouzouki:routing: remove the row
+   fail pending/*: nothing fails under the pending row bouzouki:clocks: remove the row
+   fail slew/func/SS: 267 pins over; worst _156394_/B1 0.4159 ns (at most 0.32)
+   fail setup/func/SS: -0.089107 ns (at least 0), cand_data[31] to candidates.next_dir[1]$_DFF_P_/D; 1324 of 31657 endpoints miss
+   fail hold/func/FF: -0.000999 ns (at least 0), recon_data[48] to planar_unit.port_data[48]$_DFF_P_/D; 2 of 31650 endpoints miss
+   fail hold/shift/FF: -0.0065 ns (at least 0), registers.request_index[2]$_DFFE_PP_/QN to bcw_ra[8]$_SDFFE_PP0P_/D; 32 of 31667 endpoints miss
+   PASS  drc          3 of 3 items passed (162 of 806 windows)
+   PASS  lvs          7 of 7 items passed
+
+Routing and the clocks pass, so their two pending rows go: the macros apart gave a clean route and
+the leaf buffers at their registers a clock-pin slew of 45.0 ps at TT against 60 (route_r7: 74.6).
+Port-register skew is 31.7 ps at SS against 45.45. What is left is the ECO stage's work (slew on
+broadcast nets, setup, hold at FF) and the shift-mode crossings at FF, which the tree stage had
+repaired on placement estimates.
+
+The worst setup path is an input: ``cand_data[31]`` is budgeted from the reference register
+``planar_unit.left_column[441]`` (485.2 ps at SS with the late derate), and the capturing
+register's clock arrives at 419.0 ps with the early derate. The two branches share only the
+clock root, so about 44 ps of the 65 ps between them is the 5% derate on 450 ps of unshared
+insertion, and 163 ps of the path's 495 ps is wire, 88.1 ps of it on one net of 24 loads.
+
+The slew misses sit on broadcast nets of 40 to 60 loads over 50 to 60 um. One of them
+(``net34420``, 55 loads, driven by ``place34421``) is routed on 91 um of M3, 59 um of M2 and 12 um of
+M4 with 290 vias; its extracted resistance is 10.1 kohm, which rc.tcl's per-layer values give
+within 3% from that geometry, but the global routes had its far pins at 291.6 ps of slew, against
+420.9 ps routed (flow extraction). The ECO stage's repair_design mends such nets once they are
+extracted.

@@ -39,3 +39,4 @@ route_r8_cts,713d242,cts,-62.2,-18588.6,15.0,,,16956.8,128868,"make signoff in a
 route_r8_grt,713d242,global route,-64.7,-28801.8,10.1,0,,16989.8,129089,"-126.8 ps before repair; 2,736 resized (2,624 Vt swaps), 22 buffers; SLVT 4.4%; bcw_ld[22] crossing -42.8 ps from shift hold cells; 35 min"
 route_r8_drt,713d242,detailed route,,,,,0,,,"router converged, 0 violations after 7 iterations, 2 h 18 min at 8 threads, peak 43.4 GB (route_r7: 8 violations after 64 iterations, 3 h 17 min)"
 route_r8,713d242,detailed route,-88.5,-29730.6,-1.2,,0,,,"flow extraction before ECO (SS setup, FF hold); ECO repair -43.8 ps but its router failed (47 GB in one session, 1.9 M markers in its own); finish with PNR_ECO=0: 223,315 fillers, 197,906 patches, GDS; not signed off"
+route_r8_signoff,547acd6,sign-off,-89.1,,-6.5,,0,16990,,"signoff run -j 8 on route_r8 final block (ECO repair off), 56 min: SIGNOFF FAIL; routing and clocks pass (rows to remove; clock-pin slew 45.0 ps at TT), drc and lvs pass; open slack (setup -89.1 ps at cand_data[31], hold -1.0 ps func FF, -6.5 ps shift FF on 32 crossings), electrical (267 slew pins at SS)"
