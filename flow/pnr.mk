@@ -51,11 +51,11 @@ $(eval $(call stamp_rule,place,flow/scripts/place.tcl flow/scripts/scan_stitch.t
 $(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_1_global.odb $(call stamp,place) $(TECH_OUTPUTS)
 	$(OPENROAD) -log $(PNR_DIR)/3_place.log flow/scripts/place.tcl
 
-$(eval $(call stamp_rule,cts,flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_balance.tcl flow/scripts/cts_pclk.tcl flow/scripts/port_gates.tcl flow/scripts/hold_keepout.tcl flow/scripts/hold_unshare.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS) $(PNR_REPAIR_SKIP)))
+$(eval $(call stamp_rule,cts,flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_balance.tcl flow/scripts/cts_pclk.tcl flow/scripts/port_gates.tcl flow/scripts/hold_keepout.tcl flow/scripts/hold_unshare.tcl flow/scripts/shift_hold.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS) $(PNR_REPAIR_SKIP)))
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(call stamp,cts) $(TECH_OUTPUTS)
 	$(OPENROAD) -log $(PNR_DIR)/4_cts.log flow/scripts/cts.tcl
 
-$(eval $(call stamp_rule,global_route,flow/scripts/global_route.tcl flow/scripts/hold_keepout.tcl flow/scripts/hold_unshare.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS) $(PNR_GRT_REPAIR) $(PNR_REPAIR_SKIP)))
+$(eval $(call stamp_rule,global_route,flow/scripts/global_route.tcl flow/scripts/hold_keepout.tcl flow/scripts/hold_unshare.tcl flow/scripts/shift_hold.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS) $(PNR_GRT_REPAIR) $(PNR_REPAIR_SKIP)))
 $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb $(call stamp,global_route) $(TECH_OUTPUTS)
 	$(OPENROAD) -log $(PNR_DIR)/5_1_grt.log flow/scripts/global_route.tcl
 
@@ -67,7 +67,7 @@ $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_grt.odb $(call stamp,route) $(TECH_OUTP
 # others; it stops early once no marker is left.
 PNR_ECO_ROUTE_ITERATIONS ?= 20
 
-$(eval $(call stamp_rule,eco,flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_report.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS) $(PNR_ROUTE_THREADS) $(PNR_ECO) $(PNR_ECO_ROUTE_ITERATIONS)))
+$(eval $(call stamp_rule,eco,flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_report.tcl flow/scripts/shift_hold.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS) $(PNR_ROUTE_THREADS) $(PNR_ECO) $(PNR_ECO_ROUTE_ITERATIONS)))
 $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb $(call stamp,eco) $(TECH_OUTPUTS)
 	$(OPENROAD) -log $(PNR_DIR)/5_3_eco_extract.log flow/scripts/eco_extract.tcl || { rm -f $@; exit 1; }
 	$(OPENROAD) -log $(PNR_DIR)/5_3_eco.log flow/scripts/eco.tcl || { rm -f $@; exit 1; }

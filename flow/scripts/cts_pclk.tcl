@@ -1,6 +1,7 @@
 # APB clock delay line and shift-mode hold
 source [file join $scripts_dir hold_keepout.tcl]
 source [file join $scripts_dir hold_unshare.tcl]
+source [file join $scripts_dir shift_hold.tcl]
 
 # APB clock delay line
 # In shift both clocks come from the tester in phase, and the pclk tree alone reaches its registers
@@ -173,31 +174,9 @@ report_clock_skew
 report_worst_slack -min -digits 1
 report_cells
 
-# Hold in shift mode
-# The flow's constraints leave the clock crossings and the resets untimed for hold, since they are
-# asynchronous in operation. Shift times them with both clocks in phase. read_sdc adds to what the
-# session holds, so those exceptions are taken out first: left in, they hid -223.5 ps of hold from
-# this repair in run route_r6.
-unset_path_exceptions -from [get_clocks clk] -to [get_clocks pclk]
-unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
-unset_path_exceptions -from [get_ports {rst_n presetn}]
+# Hold in shift mode (shift_hold.tcl)
 estimate_parasitics -placement
-read_constraints shift
-if {[llength [find_timing_paths -path_delay min -from [get_clocks clk] -to [get_clocks pclk]]] == 0} {
-  fail "cts: shift mode still leaves the clk to pclk paths untimed"
-}
-
-# Only the crossings are repaired here. Hold between registers of one clock is the same as in the
-# flow mode, which leaves scan_en free and was repaired above, while shift's 10 ns period would hide
-# every functional setup path from this repair.
-set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock clk]
-set_false_path -hold -from [all_registers -clock pclk] -to [all_registers -clock pclk]
-
-# func bounds every crossing to one core period, which shift's 10 ns would hide from the repair.
-# Kept here, the repair leaves room for it: in run route_r8 four HB4 cells of this repair on one
-# APB-to-core path took it to -42.8 ps at SS.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 909 -from [get_clocks pclk] -to [get_clocks clk]
+time_shift_crossings
 puts [format "cts: shift mode before repair: worst hold slack %.1f ps" [worst_slack -min]]
 set existing [hold_keepout_begin]
 repair_timing -hold -hold_margin [dict get $hold_margin cts]

@@ -2,6 +2,7 @@
 # miss, and only the touched nets routed again
 source [file join [file dirname [info script]] session.tcl]
 source [file join $scripts_dir .. tech margins.tcl]
+source [file join $scripts_dir shift_hold.tcl]
 
 set started [clock seconds]
 proc lap {part} {
@@ -100,6 +101,8 @@ foreach inst [$block getInsts] {
 # no tree. -start_incremental stays, since the first resize crashes in the router without it.
 # The iteration limit ends only the work on the worst endpoint, and every other endpoint still
 # gets its pass, which took over 20 minutes on this block. Only the worst 5% of them are taken.
+# The threshold-voltage swap is tried first, since it keeps the cell's layout and its wires: any
+# other move costs the router a pass over the whole block (36 minutes on route_r8).
 global_route -start_incremental
 
 # Slew and capacitance first. route_r8's routed block had 272 pins over the 320 ps slew limit
@@ -112,7 +115,7 @@ puts [format "eco: after slew repair: %d slew and capacitance violations, worst 
 lap "slew repair"
 
 set skipped [cut_skipped_units]
-repair_timing -setup -setup_margin $setup_target -sequence sizeup,swap,vt_swap -skip_last_gasp \
+repair_timing -setup -setup_margin $setup_target -sequence vt_swap,sizeup,swap -skip_last_gasp \
   -repair_tns 5 -max_iterations 100
 restore_skipped_units $skipped
 puts [format "eco: after setup repair: worst setup slack %.1f ps, worst hold slack %.1f ps" \
@@ -134,19 +137,26 @@ for {set round 1} {$round <= 5} {incr round} {
 
 # The repair leaves some endpoints inside the margin (RSZ-0064, RSZ-0066). Each gets a delay cell in
 # front of its own pin, which only the paths into that pin pass, where setup has 60 ps to spare.
-set mended 0
-for {set round 1} {$round <= 4} {incr round} {
-  # The names are taken first, since the next find_timing_paths frees the path ends.
+# The pin names are taken first, since the next find_timing_paths frees the path ends.
+proc hold_miss_pins {target} {
   set ends {}
   foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                 -slack_max $hold_target] {
+                 -slack_max $target] {
     lappend ends [get_full_name [[$end vertex] pin]]
   }
+  return [lsearch -all -inline [lsort -unique $ends] */*]
+}
+
+proc add_delay_cells {pins name} {
+  foreach pin $pins {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $pin] -buffer_name $name -net_name $name
+  }
+}
+
+set mended 0
+for {set round 1} {$round <= 4} {incr round} {
   set pins {}
-  foreach pin [lsort -unique $ends] {
-    if {![string match */* $pin]} {
-      continue
-    }
+  foreach pin [hold_miss_pins $hold_target] {
     set setup [find_timing_paths -to $pin -path_delay max]
     if {[llength $setup] && [[lindex $setup 0] slack] * 1e12 < $setup_target + 60} {
       continue
@@ -156,21 +166,69 @@ for {set round 1} {$round <= 4} {incr round} {
   if {[llength $pins] == 0} {
     break
   }
-  foreach pin $pins {
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold
-    incr mended
-  }
+  add_delay_cells $pins eco_hold
+  incr mended [llength $pins]
   puts [format "eco: delay cells, round %d: %d, worst hold slack %.1f ps" $round [llength $pins] [worst_slack -min]]
 }
 lap "hold repair"
 
+# Hold in shift mode (shift_hold.tcl)
+# The tree and global-route stages repair the crossings on their estimates. route_r8's
+# routed block still missed 6.5 ps at FF on 32 APB-to-core endpoints at sign-off (worst
+# registers.request_index[2] to bcw_ra[8]). Shift's 10 ns period would hide the functional setup
+# paths into those endpoints, so each miss gets a delay cell in front of its own pin only where
+# func's setup slack there, read before the switch, leaves 60 ps.
+set func_setup [dict create]
+foreach pin [all_registers -edge_triggered -data_pins] {
+  dict set func_setup [get_full_name $pin] [get_property $pin slack_max]
+}
+time_shift_crossings
+puts [format "eco: shift mode: crossing hold %.1f ps at FF before repair" [worst_slack -corner ff -min]]
+set shift_cells 0
+set shift_left {}
+for {set round 1} {$round <= 4} {incr round} {
+  set pins {}
+  set shift_left {}
+  foreach pin [hold_miss_pins $hold_target] {
+    if {[dict exists $func_setup $pin] && [dict get $func_setup $pin] >= $setup_target + 60} {
+      lappend pins $pin
+    } else {
+      lappend shift_left $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    break
+  }
+  add_delay_cells $pins eco_shift_hold
+  incr shift_cells [llength $pins]
+  puts [format "eco: shift mode, round %d: %d delay cells, crossing hold %.1f ps at FF" $round [llength $pins] \
+    [worst_slack -corner ff -min]]
+}
+if {[llength $shift_left]} {
+  puts "eco: shift mode: [llength $shift_left] crossing hold misses left without setup room: [lrange $shift_left 0 9]"
+}
+lap "shift hold repair"
+
 # Legalisation moves only new and resized cells. The rest are locked meanwhile, since each
-# cell it moves costs routed nets.
+# cell it moves costs routed nets. A threshold-voltage swap keeps the cell's layout (the R, L and
+# SL cells differ only in their implant layers), so a swapped cell is locked as well: left free,
+# about 450 of route_r8's 2,537 swapped cells moved aside for the new cells, and with the nets of
+# every moved cell the router had 5,606 nets to lay anew, 23,568 violations after its first pass.
+proc flavourless {master} {
+  regsub {_(R|L|SL)$} $master {} name
+  return $name
+}
+
+proc same_footprint {old inst} {
+  return [expr {[flavourless [lindex $old 0]] eq [flavourless [[$inst getMaster] getName]]
+                && [lrange $old 1 3] eq [list {*}[$inst getLocation] [$inst getOrient]]}]
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lrange [dict get $before $name] 0 3] eq [lrange [cell_state $inst] 0 3]} {
+      && [same_footprint [dict get $before $name] $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -245,10 +303,6 @@ check_legal "eco"
 # A threshold-voltage swap keeps the cell's layout (the R, L and SL cells share it), so its wires
 # stay. Every net on a new, moved, resized or reconnected cell loses its wires, so that the router
 # lays it anew.
-proc flavourless {master} {
-  regsub {_(R|L|SL)$} $master {} name
-  return $name
-}
 
 set nets [dict create]
 set added 0
@@ -304,9 +358,18 @@ lap "placement and global route"
 
 # Detailed route
 # The router runs in a session of its own (eco_route.tcl). Here, beside three corners of timing and
-# their parasitics, it passed the machine's 47 GB in run route_r8 and was stopped. The request file
-# tells that session whether the new cells need the router's own pin access.
+# their parasitics, it passed the machine's 47 GB in run route_r8 and was stopped; alone it still
+# takes about 40 GB and 40 minutes, since it visits the whole block. The request file tells that
+# session whether the new cells need the router's own pin access, or that no net lost its wires
+# (threshold-voltage swaps only), in which case the block needs no router.
+if {[dict size $nets] == 0} {
+  set access "none"
+} elseif {[llength $orphans]} {
+  set access "pin_access"
+} else {
+  set access "no_pin_access"
+}
 set marker [open $pnr_dir/5_3_eco_route.txt w]
-puts $marker [expr {[llength $orphans] ? "pin_access" : "no_pin_access"}]
+puts $marker $access
 close $marker
 save_checkpoint 5_3_eco_repaired

@@ -13,3 +13,10 @@ read_constraints flow
 report_timing_summary $pnr_dir/5_3_eco
 report_corners after
 report_cells
+
+# Hold of the clock crossings in shift mode, as eco.tcl repairs it
+source [file join $scripts_dir shift_hold.tcl]
+time_shift_crossings
+foreach corner $corners {
+  puts [format "eco: after: shift mode crossings: %s hold %.1f ps" [string toupper $corner] [worst_slack -corner $corner -min]]
+}

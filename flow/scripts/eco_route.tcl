@@ -11,6 +11,11 @@ set access [string trim [read $channel]]
 close $channel
 
 read_db $pnr_dir/5_3_eco_repaired.odb
+if {$access eq "none"} {
+  puts "eco route: no net lost its wires, the repaired block needs no router"
+  save_checkpoint 5_3_eco
+  exit
+}
 set_layers routing
 
 # With wires on the block the router works incrementally: in its first three iterations it keeps

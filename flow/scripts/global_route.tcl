@@ -3,6 +3,17 @@ source [file join [file dirname [info script]] session.tcl]
 source [file join $scripts_dir .. tech margins.tcl]
 source [file join $scripts_dir hold_keepout.tcl]
 source [file join $scripts_dir hold_unshare.tcl]
+source [file join $scripts_dir shift_hold.tcl]
+
+# Hold repair on the global routes, which reroutes the nets it touched
+proc repair_hold_on_routes {target} {
+  global_route -start_incremental
+  set existing [hold_keepout_begin]
+  repair_timing -hold -hold_margin $target
+  hold_keepout_end $existing
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::pnr_dir/5_1_grt_congestion_repaired.rpt
+}
 
 open_checkpoint 4_cts {ss ff}
 set ::clock_tree_built 1
@@ -26,7 +37,11 @@ report_timing_summary $pnr_dir/5_1_grt_before
 # first pass that must reach the GDS in the time left.
 if {![info exists ::env(PNR_GRT_REPAIR)] || $::env(PNR_GRT_REPAIR) ne "0"} {
   global_route -start_incremental
-  repair_design
+  # Slew is repaired to 70% of the limit. On broadcast nets of 40 to 60 loads, route_r8's routed
+  # slew was 1.44 times this estimate (291.6 ps here, 420.9 ps extracted), and 267 pins broke the
+  # 320 ps limit at sign-off. On route_r8's global routes this margin took 302 nets and 563
+  # buffers in 9.4 minutes, and total setup slack went from -35,700 to -34,836 ps.
+  repair_design -slew_margin 30
   set skipped [cut_skipped_units]
   # The worst tenth of the endpoints only: on all 2,898 the repair had passed 689 moves in 19
   # minutes, at -149.5 ps from -211.6 after repair_design (trial on route_r5's tree)
@@ -51,12 +66,7 @@ if {![info exists ::env(PNR_GRT_REPAIR)] || $::env(PNR_GRT_REPAIR) ne "0"} {
   puts [format "global route: hold on placement estimates, now %.1f ps on the global routes" [worst_slack -min]]
 
   if {[worst_slack -min] < $hold_target} {
-    global_route -start_incremental
-    set existing [hold_keepout_begin]
-    repair_timing -hold -hold_margin $hold_target
-    hold_keepout_end $existing
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $pnr_dir/5_1_grt_congestion_repaired.rpt
+    repair_hold_on_routes $hold_target
   }
 }
 
@@ -69,3 +79,20 @@ write_guides $pnr_dir/5_1_grt.guide
 estimate_parasitics -global_routing
 report_timing_summary $pnr_dir/5_1_grt
 report_cells
+
+# Hold of the clock crossings in shift mode (shift_hold.tcl), on the global routes. The tree stage
+# repairs them on placement estimates; route_r8's routed block still missed 6.5 ps at FF in shift
+# on 32 of them at sign-off. The session's constraints are shift's from here on.
+if {![info exists ::env(PNR_GRT_REPAIR)] || $::env(PNR_GRT_REPAIR) ne "0"} {
+  set hold_target [dict get $hold_margin global_route]
+  time_shift_crossings
+  puts [format "global route: shift mode crossings: hold %.1f ps at FF" [worst_slack -corner ff -min]]
+  if {[worst_slack -min] < $hold_target} {
+    repair_hold_on_routes $hold_target
+    check_legal "global route shift hold repair"
+    save_checkpoint 5_1_grt
+    write_guides $pnr_dir/5_1_grt.guide
+    estimate_parasitics -global_routing
+    puts [format "global route: shift mode crossings after repair: hold %.1f ps at FF" [worst_slack -corner ff -min]]
+  }
+}
