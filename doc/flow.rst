@@ -197,6 +197,40 @@ check-stage-margins`` compares each stage's slack with the signed-off slack
 and fails when a stage is more than 25 ps off its margin. The margins are
 refitted once a block closes.
 
+ECO stage
+---------
+
+The ECO stage repairs the routed block on its extracted parasitics and
+routes again only what it changed. Its parts run in sessions of their own,
+because of three things met on this block:
+
+* ``extract_parasitics`` rewrites the block's wires and drops every patch
+  that the detailed router laid (route_r8: 197,906 patches in the routed
+  DEF, none after extraction). A block saved after it reads as millions of
+  violations to the router, so ``eco_extract.tcl`` extracts in a session
+  that writes only the SPEF, and ``eco.tcl`` reads that SPEF.
+* The detailed router keeps every net that still has wires and routes the
+  others in its first three iterations, but each of those iterations visits
+  the whole block: 36 minutes and about 40 GB at 8 threads on route_r8,
+  however few nets changed. It runs alone (``eco_route.tcl``), and the
+  repair tries to leave as few nets without wires as it can.
+* A threshold-voltage swap keeps the cell's layout and wires, and every
+  other move costs the nets of the cell. The setup repair tries the swap
+  first, cells that only changed threshold voltage stay locked during
+  legalisation, and when no net lost its wires the router does not run.
+* A cell whose master changed loses its access points. It takes those of
+  a twin (same master, orientation and track phase) whose every signal pin
+  has one, and if any cell is left with a signal pin without an access
+  point the router computes its own pin access; otherwise it stops with
+  DRT-1231 after a whole pass (route_r8: after 80 minutes).
+
+The repair runs in this order: slew and capacitance (``repair_design``),
+setup on the worst endpoints (swap, size, pin swap), hold at every corner
+with delay cells in front of single pins for what the repair leaves, and
+the shift-mode clock crossings, which get a delay cell only where func's
+setup slack at the pin leaves 60 ps. ``eco_report.tcl`` extracts the
+result again and reports every corner and the shift crossings.
+
 Constraints
 -----------
 

@@ -65,6 +65,25 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
+# The pins of a signal net, to find the nets that the repair changed
+proc net_members {net} {
+  set members {}
+  foreach iterm [$net getITerms] {
+    lappend members "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend members [$bterm getName]
+  }
+  return [lsort $members]
+}
+
+set members_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set members_before [$net getName] [net_members $net]
+  }
+}
+
 # Access points
 # The router's pin access over the whole block took 20 to 25 minutes at 4 threads, so the stage
 # keeps the access points that the global-route stage stored and routes with -no_pin_access.
@@ -79,6 +98,21 @@ proc twin_key {inst} {
   return [list [[$inst getMaster] getName] [$inst getOrient] [expr {$x % $::x_phase}] [expr {$y % $::y_phase}]]
 }
 
+# A twin serves only if every signal pin of its master has an access point on it. route_r8's ECO
+# router stopped after 80 minutes with DRT-1231 on a register's D pin that had none.
+proc signal_pin {iterm} {
+  return [expr {[[$iterm getMTerm] getSigType] ni {POWER GROUND}}]
+}
+
+proc has_all_access_points {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[signal_pin $iterm] && [$iterm getNet] ne "NULL" && [llength [$iterm getPrefAccessPoints]] == 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set twins [dict create]
 foreach inst [$block getInsts] {
   set key [twin_key $inst]
@@ -86,10 +120,17 @@ foreach inst [$block getInsts] {
     continue
   }
   set points [dict create]
+  set complete 1
   foreach iterm [$inst getITerms] {
-    dict set points [[$iterm getMTerm] getName] [$iterm getPrefAccessPoints]
+    set list [$iterm getPrefAccessPoints]
+    if {[signal_pin $iterm] && [llength $list] == 0} {
+      set complete 0
+    }
+    dict set points [[$iterm getMTerm] getName] $list
   }
-  dict set twins $key [list [$inst getPinAccessIdx] $points]
+  if {$complete} {
+    dict set twins $key [list [$inst getPinAccessIdx] $points]
+  }
 }
 
 # Repair
@@ -294,20 +335,48 @@ foreach inst $moved {
       $iterm setAccessPoint [$point getMPin] $point
     }
   }
+  if {![has_all_access_points $inst]} {
+    lappend orphans $name
+  }
+}
+# Every other cell must still have its access points, or the router stops with DRT-1231 after a
+# pass over the whole block; a miss sends the router to its own pin access. The SRAMs are left
+# out: the routed block stores none for them either, and the routing stage reached their pins.
+set bare {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[$inst getPinAccessIdx] != 4294967295 && ![has_all_access_points $inst]} {
+    lappend bare [$inst getName]
+  }
+}
+if {[llength $bare]} {
+  puts "eco: [llength $bare] cells with a signal pin without an access point: [lrange $bare 0 9]"
+  lappend orphans {*}$bare
 }
 puts "eco: access points from a twin for [expr {[llength $moved] - [llength $orphans]}] cells, $reverted of them back on their old master and [llength $replaced] in their old place, [llength $orphans] without a twin: [lrange $orphans 0 9]"
 
 check_legal "eco"
 
-# Changed cells
+# Changed cells and nets
 # A threshold-voltage swap keeps the cell's layout (the R, L and SL cells share it), so its wires
-# stay. Every net on a new, moved, resized or reconnected cell loses its wires, so that the router
-# lays it anew.
+# stay. A new, moved or resized cell loses the wires of all its nets. A net whose pins changed
+# (split by a buffer, a pin swap, a delay cell in front of a pin) loses its wires, but a cell that
+# only saw one of its inputs move to another net keeps the wires of its other nets. route_r8's
+# first ECO laid every net of such a cell anew: 5,606 nets, most of them for the loads of the 78
+# nets that repair_design buffered.
+proc add_net {net} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set ::nets [$net getName] $net
+  }
+}
 
 set nets [dict create]
 set added 0
 set swapped 0
-set changed 0
+set moved_cells 0
+set reconnected 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set state [cell_state $inst]
@@ -318,18 +387,31 @@ foreach inst [$block getInsts] {
     if {$old eq $state} {
       continue
     }
-    if {[lrange $old 1 end] eq [lrange $state 1 end]
-        && [flavourless [lindex $old 0]] eq [flavourless [lindex $state 0]]} {
-      incr swapped
+    if {[same_footprint $old $inst]} {
+      if {[lrange $old 4 end] eq [lrange $state 4 end]} {
+        incr swapped
+      } else {
+        incr reconnected
+      }
       continue
     }
-    incr changed
+    incr moved_cells
   }
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+    add_net [$iterm getNet]
+  }
+}
+set regrouped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $members_before $name] || [dict get $members_before $name] ne [net_members $net]} {
+    if {![dict exists $nets $name]} {
+      incr regrouped
     }
+    add_net $net
   }
 }
 foreach net [dict values $nets] {
@@ -338,7 +420,7 @@ foreach net [dict values $nets] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $added cells added, $swapped threshold-voltage swaps, $changed moved, resized or reconnected; [dict size $nets] nets to route again"
+puts "eco: $added cells added, $moved_cells moved or resized, $swapped threshold-voltage swaps, $reconnected reconnected in place; [dict size $nets] nets to route again, $regrouped of them only for changed pins"
 
 global_route -end_incremental -allow_congestion
 write_guides $pnr_dir/5_3_eco.guide
