@@ -121,6 +121,9 @@ The main make variables are these, with their defaults in ``Makefile`` and
      - repair after global routing and on the routed block
    * - ``PNR_ROUTE_ITERATIONS``, ``PNR_ECO_ROUTE_ITERATIONS``
      - the detailed router's last iteration, in the route and ECO stages
+   * - ``PNR_ECO_SETUP_MOVES``
+     - the ECO's setup moves, ``vt_swap`` by default; ``vt_swap,sizeup,swap``
+       adds sizing and pin swaps, which send nets to the router
    * - ``PNR_NETLIST``, ``PNR_SDC``
      - the netlist and constraints that the physical stages read
    * - ``SAMPLES_PER_CYCLE``
@@ -215,9 +218,16 @@ because of three things met on this block:
   however few nets changed. It runs alone (``eco_route.tcl``), and the
   repair tries to leave as few nets without wires as it can.
 * A threshold-voltage swap keeps the cell's layout and wires, and every
-  other move costs the nets of the cell. The setup repair tries the swap
-  first, cells that only changed threshold voltage stay locked during
-  legalisation, and when no net lost its wires the router does not run.
+  other move costs nets. The setup repair swaps threshold voltage only,
+  unless ``PNR_ECO_SETUP_MOVES`` asks for more; cells that only changed
+  threshold voltage stay locked during legalisation; and when no net lost
+  its wires the router does not run.
+* Only the nets whose pins changed and the nets of new, moved and resized
+  cells lose their wires. A cell that only saw one input move to a new net
+  keeps its other nets. Each net laid anew beside kept wires still left
+  about six markers after the router's first pass on route_r8 (3,466 for
+  377 nets, 4,740 when 354 neighbouring nets were laid anew as well), which
+  the later passes clear (``runs/eco_r8.rst``).
 * A cell whose master changed loses its access points. It takes those of
   a twin (same master, orientation and track phase) whose every signal pin
   has one, and if any cell is left with a signal pin without an access

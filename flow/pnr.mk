@@ -20,7 +20,7 @@ PNR_ECO ?= 1
 PNR_ROUTE_ITERATIONS ?= 64
 PNR_ROUTE_THREADS ?= 8
 OPENROAD = PNR_DIR=$(PNR_DIR) TECH_DIR=$(TECH_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS) \
-	PNR_REPAIR_SKIP="$(PNR_REPAIR_SKIP)" PNR_QUICK=$(PNR_QUICK) PNR_GRT_REPAIR=$(PNR_GRT_REPAIR) PNR_ECO=$(PNR_ECO) PNR_ROUTE_ITERATIONS=$(PNR_ROUTE_ITERATIONS) PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS) openroad -no_init -no_splash -exit
+	PNR_REPAIR_SKIP="$(PNR_REPAIR_SKIP)" PNR_QUICK=$(PNR_QUICK) PNR_GRT_REPAIR=$(PNR_GRT_REPAIR) PNR_ECO=$(PNR_ECO) PNR_ROUTE_ITERATIONS=$(PNR_ROUTE_ITERATIONS) PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS) PNR_ECO_SETUP_MOVES=$(PNR_ECO_SETUP_MOVES) openroad -no_init -no_splash -exit
 
 .PHONY: floorplan pdn place cts global-route route eco finish ci-place check-floorplan check-floorplan-bad \
 	check-place-bad check-gds-bad place-picture check-sram-branch check-sram-branch-bad
@@ -66,8 +66,10 @@ $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_grt.odb $(call stamp,route) $(TECH_OUTP
 # Router iterations after the ECO. The router keeps every net that has wires and routes the
 # others; it stops early once no marker is left.
 PNR_ECO_ROUTE_ITERATIONS ?= 20
+# Setup moves of the ECO repair (vt_swap keeps every wire; sizeup and swap need the router)
+PNR_ECO_SETUP_MOVES ?= vt_swap
 
-$(eval $(call stamp_rule,eco,flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_report.tcl flow/scripts/shift_hold.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS) $(PNR_ROUTE_THREADS) $(PNR_ECO) $(PNR_ECO_ROUTE_ITERATIONS)))
+$(eval $(call stamp_rule,eco,flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_report.tcl flow/scripts/shift_hold.tcl flow/tech/margins.tcl $(PNR_SDC) $(PNR_COMMON),$(PNR_THREADS) $(PNR_ROUTE_THREADS) $(PNR_ECO) $(PNR_ECO_ROUTE_ITERATIONS) $(PNR_ECO_SETUP_MOVES)))
 $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb $(call stamp,eco) $(TECH_OUTPUTS)
 	$(OPENROAD) -log $(PNR_DIR)/5_3_eco_extract.log flow/scripts/eco_extract.tcl || { rm -f $@; exit 1; }
 	$(OPENROAD) -log $(PNR_DIR)/5_3_eco.log flow/scripts/eco.tcl || { rm -f $@; exit 1; }

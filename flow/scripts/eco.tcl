@@ -138,12 +138,10 @@ foreach inst [$block getInsts] {
 # tree from the global router. Over the routed nets some of those routes miss pins, whether they
 # come from a new global route, from the guides or from -start_incremental alone, and a move that
 # rebuilds a buffer tree from them (unbuffer, buffer, split) stops the stage with RSZ-0074.
-# Setup is therefore repaired by sizing and by swapping pins and threshold voltage, which need
-# no tree. -start_incremental stays, since the first resize crashes in the router without it.
+# Setup is therefore repaired by swapping threshold voltage, and on request by sizing and pin
+# swaps, which need no tree. -start_incremental stays, since the first resize crashes in the router without it.
 # The iteration limit ends only the work on the worst endpoint, and every other endpoint still
 # gets its pass, which took over 20 minutes on this block. Only the worst 5% of them are taken.
-# The threshold-voltage swap is tried first, since it keeps the cell's layout and its wires: any
-# other move costs the router a pass over the whole block (36 minutes on route_r8).
 global_route -start_incremental
 
 # Slew and capacitance first. route_r8's routed block had 272 pins over the 320 ps slew limit
@@ -155,8 +153,16 @@ puts [format "eco: after slew repair: %d slew and capacitance violations, worst 
   [electrical_violations] [worst_slack -max]]
 lap "slew repair"
 
+# The setup moves are PNR_ECO_SETUP_MOVES, threshold-voltage swaps alone by default. A swap keeps
+# the cell's layout and its wires, while a size-up or a pin swap sends nets to the router, which
+# keeps every wired net in its first three passes and visits the whole block in each (36 minutes
+# on route_r8); the markers around the rerouted nets then need about three of them.
+set setup_moves vt_swap
+if {[info exists ::env(PNR_ECO_SETUP_MOVES)]} {
+  set setup_moves $::env(PNR_ECO_SETUP_MOVES)
+}
 set skipped [cut_skipped_units]
-repair_timing -setup -setup_margin $setup_target -sequence vt_swap,sizeup,swap -skip_last_gasp \
+repair_timing -setup -setup_margin $setup_target -sequence $setup_moves -skip_last_gasp \
   -repair_tns 5 -max_iterations 100
 restore_skipped_units $skipped
 puts [format "eco: after setup repair: worst setup slack %.1f ps, worst hold slack %.1f ps" \
