@@ -30,8 +30,10 @@ dict set setup_margin signoff 0
 # figure for the tree stage and its margin stays as the flow had it.
 dict set hold_margin cts 15
 
-# global-route estimate -49.6 ps against the signed-off -60.7 ps (route_r6)
-dict set hold_margin global_route 10
+# route_r8 repaired hold at FF to +10.1 ps on the global routes and read -1.2 ps routed (flow
+# extraction; -1.0 ps at sign-off): 11.3 ps lost, so the margin leaves 15. route_r6 had read -49.6
+# ps on the estimate against -60.7 ps signed off.
+dict set hold_margin global_route 15
 
 # our extraction against sign-off's, both -60.7 ps (route_r6)
 dict set hold_margin detailed_route 0
