@@ -228,11 +228,11 @@ because of three things met on this block:
   about six markers after the router's first pass on route_r8 (3,466 for
   377 nets, 4,740 when 354 neighbouring nets were laid anew as well), which
   the later passes clear (``runs/eco_r8.rst``).
-* A cell whose master changed loses its access points. It takes those of
-  a twin (same master, orientation and track phase) whose every signal pin
-  has one, and if any cell is left with a signal pin without an access
-  point the router computes its own pin access; otherwise it stops with
-  DRT-1231 after a whole pass (route_r8: after 80 minutes).
+* The router computes its own pin access for the whole block. With the
+  access points that the routing stage had stored (``-no_pin_access``) it
+  stopped twice on route_r8 in its third pass with DRT-1231, on an
+  unchanged register's D pin whose access point was stored, after 70 to 80
+  minutes each time.
 
 The repair runs in this order: slew and capacitance (``repair_design``),
 setup on the worst endpoints (swap, size, pin swap), hold at every corner

@@ -84,55 +84,6 @@ foreach net [$block getNets] {
   }
 }
 
-# Access points
-# The router's pin access over the whole block took 20 to 25 minutes at 4 threads, so the stage
-# keeps the access points that the global-route stage stored and routes with -no_pin_access.
-# A new, resized or moved cell has none that fit (swapMaster clears them), and takes those of its
-# twin before the repair: same master and orientation, on the same phase of the 54 nm sites
-# against the 36 nm tracks (108 nm) and of the row pair against the M2 tracks (540 nm).
-set dbu [$block getDbUnitsPerMicron]
-set x_phase [expr {round(0.108 * $dbu)}]
-set y_phase [expr {round(0.540 * $dbu)}]
-proc twin_key {inst} {
-  lassign [$inst getLocation] x y
-  return [list [[$inst getMaster] getName] [$inst getOrient] [expr {$x % $::x_phase}] [expr {$y % $::y_phase}]]
-}
-
-# A twin serves only if every signal pin of its master has an access point on it. route_r8's ECO
-# router stopped after 80 minutes with DRT-1231 on a register's D pin that had none.
-proc signal_pin {iterm} {
-  return [expr {[[$iterm getMTerm] getSigType] ni {POWER GROUND}}]
-}
-
-proc has_all_access_points {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[signal_pin $iterm] && [$iterm getNet] ne "NULL" && [llength [$iterm getPrefAccessPoints]] == 0} {
-      return 0
-    }
-  }
-  return 1
-}
-
-set twins [dict create]
-foreach inst [$block getInsts] {
-  set key [twin_key $inst]
-  if {[dict exists $twins $key] || [$inst getPinAccessIdx] == 4294967295} {
-    continue
-  }
-  set points [dict create]
-  set complete 1
-  foreach iterm [$inst getITerms] {
-    set list [$iterm getPrefAccessPoints]
-    if {[signal_pin $iterm] && [llength $list] == 0} {
-      set complete 0
-    }
-    dict set points [[$iterm getMTerm] getName] $list
-  }
-  if {$complete} {
-    dict set twins $key [list [$inst getPinAccessIdx] $points]
-  }
-}
-
 # Repair
 # On a routed block repair_timing switches to detailed-route parasitics and takes each net's
 # tree from the global router. Over the routed nets some of those routes miss pins, whether they
@@ -285,84 +236,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 3] ne [lrange [cell_state $inst] 0 3]} {
-    lappend moved $inst
-  }
-}
-
-# A changed cell with no twin goes back to its old master, and if that has none either, to its
-# old place, legalised again since a new cell may have taken it. This gives up a move of the
-# repair but keeps the router's pin access off the whole block.
-set reverted 0
-set replaced {}
-foreach inst $moved {
-  set name [$inst getName]
-  if {[dict exists $twins [twin_key $inst]] || ![dict exists $before $name]} {
-    continue
-  }
-  lassign [dict get $before $name] master x y orient
-  $inst swapMaster [[ord::get_db] findMaster $master]
-  incr reverted
-  if {![dict exists $twins [twin_key $inst]]} {
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    lappend replaced $inst
-  }
-}
-if {[llength $replaced]} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $replaced} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-set orphans {}
-foreach inst $moved {
-  set name [$inst getName]
-  if {![dict exists $twins [twin_key $inst]]} {
-    lappend orphans $name
-    continue
-  }
-  lassign [dict get $twins [twin_key $inst]] index points
-  $inst setPinAccessIdx $index
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-    foreach point [dict get $points [[$iterm getMTerm] getName]] {
-      $iterm setAccessPoint [$point getMPin] $point
-    }
-  }
-  if {![has_all_access_points $inst]} {
-    lappend orphans $name
-  }
-}
-# Every other cell must still have its access points, or the router stops with DRT-1231 after a
-# pass over the whole block; a miss sends the router to its own pin access. The SRAMs are left
-# out: the routed block stores none for them either, and the routing stage reached their pins.
-set bare {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  if {[$inst getPinAccessIdx] != 4294967295 && ![has_all_access_points $inst]} {
-    lappend bare [$inst getName]
-  }
-}
-if {[llength $bare]} {
-  puts "eco: [llength $bare] cells with a signal pin without an access point: [lrange $bare 0 9]"
-  lappend orphans {*}$bare
-}
-puts "eco: access points from a twin for [expr {[llength $moved] - [llength $orphans]}] cells, $reverted of them back on their old master and [llength $replaced] in their old place, [llength $orphans] without a twin: [lrange $orphans 0 9]"
-
+# Access points
+# The router computes its own pin access for the whole block. With the access points that the
+# routing stage stored, and a changed cell given those of a twin of the same master and track
+# phase (-no_pin_access), it stopped twice on route_r8 in its third pass with DRT-1231 on a
+# register's D pin that it had not changed and whose access point was stored
+# (datapath.block_intra[113]), after 70 to 80 minutes each time.
 check_legal "eco"
 
 # Changed cells and nets
@@ -447,16 +326,10 @@ lap "placement and global route"
 # Detailed route
 # The router runs in a session of its own (eco_route.tcl). Here, beside three corners of timing and
 # their parasitics, it passed the machine's 47 GB in run route_r8 and was stopped; alone it still
-# takes about 40 GB and 40 minutes, since it visits the whole block. The request file tells that
-# session whether the new cells need the router's own pin access, or that no net lost its wires
-# (threshold-voltage swaps only), in which case the block needs no router.
-if {[dict size $nets] == 0} {
-  set access "none"
-} elseif {[llength $orphans]} {
-  set access "pin_access"
-} else {
-  set access "no_pin_access"
-}
+# takes about 40 GB and 32 minutes a pass, since it visits the whole block. The request file tells
+# that session whether any net lost its wires; with threshold-voltage swaps alone none did, and the
+# block needs no router.
+set access [expr {[dict size $nets] == 0 ? "none" : "route"}]
 set marker [open $pnr_dir/5_3_eco_route.txt w]
 puts $marker $access
 close $marker

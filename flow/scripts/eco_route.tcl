@@ -30,8 +30,7 @@ set route_iterations 20
 if {[info exists ::env(PNR_ECO_ROUTE_ITERATIONS)]} {
   set route_iterations $::env(PNR_ECO_ROUTE_ITERATIONS)
 }
-set options [expr {$access eq "no_pin_access" ? {-no_pin_access} : {}}]
-detailed_route {*}$options \
+detailed_route \
   -output_drc $pnr_dir/5_3_eco_drc.rpt \
   -droute_end_iter $route_iterations \
   -verbose 1
