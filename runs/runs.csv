@@ -40,3 +40,7 @@ route_r8_grt,713d242,global route,-64.7,-28801.8,10.1,0,,16989.8,129089,"-126.8 
 route_r8_drt,713d242,detailed route,,,,,0,,,"router converged, 0 violations after 7 iterations, 2 h 18 min at 8 threads, peak 43.4 GB (route_r7: 8 violations after 64 iterations, 3 h 17 min)"
 route_r8,713d242,detailed route,-88.5,-29730.6,-1.2,,0,,,"flow extraction before ECO (SS setup, FF hold); ECO repair -43.8 ps but its router failed (47 GB in one session, 1.9 M markers in its own); finish with PNR_ECO=0: 223,315 fillers, 197,906 patches, GDS; not signed off"
 route_r8_signoff,547acd6,sign-off,-89.1,,-6.5,,0,16990,,"signoff run -j 8 on route_r8 final block (ECO repair off), 56 min: SIGNOFF FAIL; routing and clocks pass (rows to remove; clock-pin slew 45.0 ps at TT), drc and lvs pass; open slack (setup -89.1 ps at cand_data[31], hold -1.0 ps func FF, -6.5 ps shift FF on 32 crossings), electrical (267 slew pins at SS)"
+grt_slew_t11,b5a408d,global route,-89.9,-34836.4,,,,,,"trial on route_r8's global routes (4 threads): repair_design -slew_margin 30 repaired 302 nets with 563 buffers in 9.4 min; total setup -35,700 -> -34,836 ps, worst unchanged; worst broadcast pin slew 291.6 -> 165.0 ps"
+eco_r8_t2,b5a408d,eco,-39.9,,0.1,,,,,"ECO on route_r8's routed block, extraction in its own session: 617 -> 2 slew violations (91 buffers), setup -88.5 -> -39.9 ps on the ECO's timing, 5,606 nets rerouted; router alone: 23,568 / 6,423 violations after passes 1 and 2 (36 min each, peak 41.6 GB), stopped in pass 3 by DRT-1231 after 80 min"
+eco_r8_t4,dab85e5,eco,-39.7,,0.1,,,,,"vt_swap first, swapped cells locked, only changed nets rerouted: 377 nets; shift crossings -6.7 -> +0.1 ps at FF with 31 delay cells; router 3,466 violations at 90% of pass 1, stopped"
+eco_r8_t5,dab85e5,eco,-39.7,,0.1,,,,,"as t4 with 354 neighbouring nets rerouted as well (731 nets; that code was never committed): pass 1 6,166 violations in 32 min, pass 2 1,841 at 90%, DRT-1231 in pass 3 on the same unchanged D pin after 70 min; neighbour rerouting dropped"
