@@ -18,48 +18,50 @@ macro columns.
 ## Targets and results
 
 The block is **not signed off**. The last whole sign-off run is `signoff run`
-on the final block of run `route_r7` (flow of commit 4de3085, RTL of d420166,
-ECO repair off; `runs/route_r7.rst`), which ended SIGNOFF FAIL with its DRC,
-LVS, crossings, equivalence, gate-level simulation, power and IR checks
-passing. Since then the planar generator's macro ports are registered (RTL
-commit e594a56), each SRAM gets its own clock lead, stacked macros stand apart,
-clock leaf buffers sit at their registers and the enable logic of port-fed
-clock gates sits at its gate. Run `route_r8` (`runs/route_r8.rst`), `make
-signoff` in a clean clone, takes them through the flow; it routed the
-block clean and streamed it without the ECO repair; its sign-off run is next. Figures name
-their run, and each run names its commit in `runs/runs.csv`.
+on the final block of run `route_r8` (`make signoff` in a clean clone at
+713d242 through the global route, then the flow of 547acd6; ECO repair off;
+`runs/route_r8.rst`), which ended SIGNOFF FAIL with routing, the clocks, DRC,
+LVS, crossings, equivalence, gate-level simulation, power and IR passing, and
+setup, hold and data-pin slew open. The ECO stage was then rebuilt on that
+block's routed database (`runs/eco_r8.rst`): its repair meets slew and hold in
+both modes and takes setup from -88.5 to -39.7 ps on its own timing, but its
+router has not yet finished a reroute, so no repaired block has been signed
+off. Run `route_r9` (`make signoff` in a clean clone at 98fad6b and later
+flow commits) carries the upstream slew and hold changes that follow from
+it. Figures name their run, and each run names its commit in `runs/runs.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | worst setup slack at SS, placed | -45 ps or better | +6.0 ps (-13.9 ps in `route_r7`) | `route_r8` (61eb510) |
 | worst setup slack at SS, after the clock tree | 0 | **-62.2 ps** (total -18,589 ps; `route_r7` -188.2 and -71,313) | `route_r8` (713d242) |
 | worst setup slack at SS, after global-route repair | 0 | **-64.7 ps** (total -28,802 ps; `route_r7` -74.9 and -43,331) | `route_r8` (713d242) |
-| worst setup slack at SS, routed (sign-off) | 0 | **-102.2 ps** (1,549 endpoints), ECO repair off | `route_r7` |
+| worst setup slack at SS, routed (sign-off) | 0 | **-89.1 ps** (1,324 endpoints, worst from `cand_data[31]`), ECO repair off; `route_r7` -102.2 ps | `route_r8` |
 | worst setup and hold slack, routed, the flow's extraction (func) | 0 | **-88.5 ps** setup at SS (-29,731 ps); hold +15.9, +8.7 and **-1.2 ps** at SS, TT and FF (route_r7: -102.8 ps and -1.0 ps) | `route_r8` (ECO stage, before repair) |
-| worst output setup slack at SS (sign-off) | 0 | **-30.7 ps** at `recon_ready` | `route_r7` |
-| worst hold slack (sign-off, func and shift) | 0 | **-1.4 ps** at FF (7 endpoints); SS and TT pass | `route_r7` |
-| hold and removal in shift (sign-off) | 0 | pass at SS and TT (-223.5 and -275.2 ps in `route_r6`) | `route_r7` |
+| worst setup and hold slack after the ECO repair, before its reroute (the ECO's timing) | 0 | **-39.7 ps** setup at SS (630 endpoints of 1,298 left); hold +0.1 ps at FF in func and in the shift crossings | `eco_r8_t4` |
+| worst output setup slack at SS (sign-off) | 0 | pass (`route_r7`: -30.7 ps at `recon_ready`) | `route_r8` |
+| worst hold slack (sign-off, func and shift) | 0 | **-1.0 ps** at FF func (2 endpoints), **-6.5 ps** at FF shift (32 APB-to-core crossings); SS and TT pass | `route_r8` |
+| hold and removal in shift (sign-off) | 0 | pass at SS and TT (-223.5 and -275.2 ps in `route_r6`) | `route_r8` |
 | register clock skew at SS, clock tree | 40 ps | 39.2 ps (46.6 in `route_r7`, 156.6 in `route_r6`) | `route_r8` |
-| port registers from their mean clock arrival (sign-off) | 45.45 ps | pass (81.8 ps in `route_r6`) | `route_r7` |
-| clock-pin slew at TT (sign-off) | 60 ps | **74.6 ps** on 14 of 14,088 pins | `route_r7` |
-| data pin slew (sign-off) | 320 ps | **420.1 ps** on 88 pins at SS, ECO repair off | `route_r7` |
+| port registers from their mean clock arrival (sign-off) | 45.45 ps | 31.7 ps at SS (81.8 ps in `route_r6`) | `route_r8` |
+| clock-pin slew at TT (sign-off) | 60 ps | 45.0 ps (`route_r7`: 74.6 ps on 14 pins) | `route_r8` |
+| data pin slew (sign-off) | 320 ps | **415.9 ps** on 267 pins at SS, ECO repair off; the ECO trials reach 2 flow violations over the corners | `route_r8`; `eco_r8_t2` |
 | SRAM input hold at FF, each SRAM clocked no later than the register mean | 15 ps at the tree | **13.4 ps** (three line buffers under the margin after legalisation), no SRAM late | `route_r8` (clock tree) |
-| routing violations | 0 | 0 from the router after seven iterations (2 h 18 min at 8 threads), not yet through sign-off; `route_r7` left 8 at abutting macros | `route_r8` |
-| DRC deck | clean | pass | `route_r7` |
+| routing violations | 0 | 0 at sign-off, after seven router iterations (2 h 18 min at 8 threads); `route_r7` left 8 at abutting macros | `route_r8` |
+| DRC deck | clean | pass | `route_r8` |
 | worst setup slack at SS, synthesis | +150 ps margin | +147.5 ps (RTL of d420166); +145.2 ps (RTL of e594a56) | `route_r7`; `make synth` at e594a56 |
 | cells | planned 109,587, size bar 144,000 | 109,189 at synthesis, 119,800 placed, 129,089 after global route | `route_r8` |
-| SRAM macros | 18 | 18 | `route_r7` |
+| SRAM macros | 18 | 18 | `route_r8` |
 | decision after the first block, 32x32 CU, six bi-predicted candidates | 800 cycles | 782 | bench `test=workload`, commits 90684cc and e594a56 |
 | last final block after the first block | 864 cycles | 862 | bench `test=workload`, commits 90684cc and e594a56 |
 | outline | die at most 77,300 um2, fixed | 303.264 x 254.88 um (77,296 um2) | `route_r7` (floorplan) |
 | starting utilisation | 52% | 51.9% | `route_r7` (floorplan) |
 | SLVT share | 25% of cells | 4.4% after global route | `route_r8` |
 | scan | 16 chains | 16 chains of 879 and 880 flops, 3 lockup latches, every chain ends in clk | `route_r7` (placement) |
-| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `route_r7` sign-off (RTL of d420166); `signoff run --only mutants` on e594a56 with the bench of this commit |
-| line and branch coverage | 90% | pass | `route_r7` (sign-off) |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `route_r8` sign-off (RTL of e594a56) |
+| line and branch coverage | 90% | pass | `route_r8` (sign-off) |
 | SRAM power | at least 2.0 mW accessed and 0.2 mW idle | pass (43.13 mW for the 18 macros) | `route_r6` (own check) |
-| global routing overflow | 0 | 0 | `route_r7` |
-| sign-off in both modes | SIGNOFF PASS | **SIGNOFF FAIL** (see `signoff/pending`) | `route_r7` |
+| global routing overflow | 0 | 0 | `route_r8` |
+| sign-off in both modes | SIGNOFF PASS | **SIGNOFF FAIL** (see `signoff/pending`) | `route_r8` |
 
 The bench figures come from `make bench` (`signoff run signoff/bouzouki.toml
 --only lock,design,bench`). Two control mutants survive the bench: 93
@@ -92,10 +94,12 @@ Closed:
   routing, the ECO stage, fill, GDS and hand-off views as one scripted flow,
   run by `make signoff`; stages rerun only when the content of their scripts
   or settings changes, so a build folder can outlive its checkout
-- sign-off checks that pass on `route_r7`'s final block: size, structure,
-  placement, design, bench, coverage, crossings, grid, equiv, rtl, lvs,
-  macros, power, gatesim, ir, parasitics, corners, exceptions, sdc,
-  constrained, mutants, goals and the DRC deck itself
+- sign-off checks that pass on `route_r8`'s final block: size, structure,
+  placement, design, bench, coverage, crossings, grid, equiv, rtl, routing,
+  clocks, drc, lvs, macros, power, gatesim, ir, parasitics, corners,
+  exceptions, sdc, constrained, mutants and goals; routing (0 violations with
+  the stacked macros apart) and the clocks (clock-pin slew 45.0 ps at TT with
+  the leaf buffers at their registers) closed with this run
 - hand-off views from the final database, each read back by `make views`
   (on `route_r6`'s block, which is not signed off)
 - own scripts that pass on run `route_r6`: the four-state Icarus run, SLVT
@@ -104,38 +108,46 @@ Closed:
 
 Open (each with its figures in `signoff/pending`):
 
-- setup: `route_r8` reached -64.7 ps at SS after global-route repair (-28,802 ps
-  in total), led by control registers of the candidate store fed from
-  `pred_data`, whose capture clock on the global routes reads 77 ps ahead of
-  the register mean that the port budgets count from (39.2 ps of skew at the
-  tree on placement estimates), and by the planar engine's adder stage at
-  -48 ps; one pclk-to-clk crossing at -42.8 ps carries four hold cells of the
-  shift repair, which now keeps func's bound (b4d9ea2, not in `route_r8`)
-- the hold cell trim (71799b4) is measured on a trial tree only
+- setup: -89.1 ps at SS at `route_r8`'s sign-off with the ECO repair off
+  (1,324 endpoints). The worst is an input path, where the budget's reference
+  register and the capturing one share only the clock root, so that the 5%
+  derate on about 450 ps of unshared insertion costs some 44 ps, and 163 ps of
+  the path is wire; the internal misses are led by broadcast nets of 40 to 60
+  loads (`emission.l0_scale`, the candidate store's `read_done`) whose routed
+  slew and delay the global routes put at about two thirds. The ECO repair
+  takes the block to -39.7 ps on its own timing.
+- hold at FF: -1.0 ps in func and -6.5 ps on 32 shift-mode crossings at
+  `route_r8`'s sign-off; the ECO repair meets both on its own timing, and
+  `route_r9` keeps 15 ps of hold margin at global route and repairs the shift
+  crossings there
+- data-pin slew: 267 pins over 320 ps at SS with the ECO repair off; the ECO's
+  `repair_design` leaves 2 on its own timing, and `route_r9` repairs slew to
+  70% of the limit at global route
+- the ECO stage's router: on `route_r8`'s block it never finished a reroute.
+  Each pass visits the whole block (32 to 36 minutes, 41 GB), every rerouted
+  net left about six markers after the first pass, and twice the third pass
+  stopped with DRT-1231 on an unchanged register whose access point the
+  router had been told to reuse. The stage now repairs setup by
+  threshold-voltage swaps alone, reroutes only changed nets and lets the
+  router compute its own pin access (969aa14); that router is not yet run.
 - SRAM input hold at the tree: the three line buffers keep 13.4 to 14.4 ps at
   FF against the 15 ps margin in `route_r8`
-- `route_r8` routed to 0 violations and reached its GDS with the ECO repair
-  off; its sign-off and views have not run; `route_r7`'s sign-off misses (clock-pin slew at TT,
-  data-pin slew with the ECO off, FF hold -1.4 ps, output setup at
-  `recon_ready` -30.7 ps, 8 routing violations) have fixes in `route_r8` that
-  are not yet measured after routing
-- the ECO stage: its repair takes `route_r8`'s routed block from -88.5 to
-  -43.8 ps of setup and from -1.2 to +0.1 ps of hold at FF in 12 minutes, but
-  its router cannot finish: beside the timing session it passed the
-  machine's 47 GB and was killed, and in a session of its own (547acd6) it
-  read 1.9 million markers on the clean block at 45 GB and was stopped
-  (`runs/route_r8.rst`); `route_r8` goes to the GDS unrepaired
 - the RC correlation: per-layer capacitance within 2.3% and the clock-net
   estimate within 0.1% with the fitted values, but only 63.3% of the 1,000
   worst endpoints within 15 ps (`runs/correlation.rst`)
-- the stage margins are fitted to `route_r6` and must hold on the next run
-- flat timing and the clock-slew check on a routed tree wait for the next
-  routed run, and `runs/signoff.csv` for a whole run with `--record`
+- the stage margins fail against `route_r8`'s sign-off (synthesis, floorplan,
+  placement and the tree stage are 35 to 92 ps off), and are refitted once a
+  repaired block is signed off
+- flat timing, the clock-slew check on a routed tree and the views of
+  `route_r8` (running at the time of writing), and `runs/signoff.csv` for a
+  whole run with `--record`
 - `make signoff` from a clean checkout takes about 7 hours (synthesis and
-  placement 47 min, tree 46 min, global route 35 min, detailed route 2.5 to
-  3 h at 8 threads and up to 44 GB, ECO and fill, the sign-off run 68 min at
-  6 jobs), against the one session it must fit in; the content stamps let a
-  build folder resume it across sessions
+  placement 44 min, tree 46 min, global route 35 to 45 min, detailed route
+  2 h 18 min at 8 threads and up to 44 GB, the ECO stage, fill 17 min, the
+  sign-off run 56 min at 8 jobs), against the one session it must fit in
+- run `route_r9` (clean clone at 98fad6b, ECO scripts of 969aa14) is through
+  placement (+6.0 ps, as `route_r8`) and in its tree and global-route
+  stages; its detailed route, ECO and sign-off are next
 
 ## Building
 
@@ -153,7 +165,7 @@ project's sign-off.
 | `make synth` | synthesis at SS into `build/synth/` |
 | `make place` | floorplan, power grid, global placement and placement into `build/pnr/` |
 | `make cts`, `make global-route`, `make route` | the designed clock tree, global routing with repair (`PNR_GRT_REPAIR=0` leaves the repair out) and detailed routing to convergence on `PNR_ROUTE_THREADS` (default 8) |
-| `make eco` | extracted timing of the routed block at SS, TT and FF, setup and hold repair and a reroute of the nets that lost their wires (`PNR_ECO=0` passes the routed block on unchanged) |
+| `make eco` | extraction of the routed block in a session of its own, timing at SS, TT and FF, slew, setup (threshold-voltage swaps unless `PNR_ECO_SETUP_MOVES` adds more), hold and shift-crossing repair, and a reroute of the nets that lost their wires (`PNR_ECO=0` passes the routed block on unchanged) |
 | `make finish` | fill, final database, DEF, netlist and GDS |
 | `make signoff` | the flow to the GDS, then `signoff run` in both modes at every corner beside the views, the four-state run, the floorplan check and the own scripts, and the stage margins against the sign-off report last |
 | `make signoff-scripts` | the project's own checks on the final database |
@@ -162,9 +174,11 @@ project's sign-off.
 | `make views` | GDS, LEF abstract with the reserved M7 tracks free, Liberty per corner (each in its own session), netlist, SPEF per corner and SDC per mode in `build/views/`, each read back by OpenROAD or OpenSTA; `make views-check-bad` shows that broken views are refused |
 
 `build/` may be a link to a folder outside the checkout, and is not tracked.
-`make signoff PNR_THREADS=10` took about 6 hours on a clean clone (run
-`route_r6`; detailed routing 1 h 42 min at up to 45 GB, the sign-off run
-1 h 53 min). `make ci` took 24 minutes on a clean clone of commit 4de3085 on a
+In run `route_r8` (clean clone, 8 threads) synthesis to the placed block took
+44 minutes, the tree 46, the global route 35, detailed routing 2 h 18 min at
+up to 43.4 GB, fill and the GDS 17 and the sign-off run 56 minutes at 8 jobs;
+the detailed router and the ECO's router each need the machine's memory to
+themselves. `make ci` took 24 minutes on a clean clone of commit 4de3085 on a
 loaded machine (`runs/ci.rst`). It places with `PNR_QUICK=1`, which leaves out
 the timing and routability passes of global placement and the setup repair;
 the timing figures above come from the runs named there.
