@@ -98,3 +98,20 @@ mutant ran beside the early sign-off and the failing floorplan case.
    PASS generator equivalence: planar_generator.sv matches d420166
    PASS  sdc          23 of 23 items passed, 164 s
    real	27m25.563s
+
+ECO stage rework
+----------------
+
+``.ci/run`` on a clean clone of fa1054f (the ECO stage's rework, the global-route slew margin and
+shift-crossing repair, the hold margin of 15 ps) with an empty ``HOME`` passed in 26 min 17 s,
+beside a clock-tree stage of 8 threads and the views and own checks of another run at 3 and 4.
+The flow stages that changed are not in ``make ci``, which places with ``PNR_QUICK=1`` and stops
+at the early sign-off; the failing floorplan and generator cases failed as they must.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   PASS generator equivalence bad case: the mutant fails the BMC and the proof
+   PASS generator equivalence: planar_generator.sv matches d420166
+   PASS  sdc          23 of 23 items passed, 174 s
+   real	26m17.480s
