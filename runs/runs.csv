@@ -44,3 +44,5 @@ grt_slew_t11,b5a408d,global route,-89.9,-34836.4,,,,,,"trial on route_r8's globa
 eco_r8_t2,b5a408d,eco,-39.9,,0.1,,,,,"ECO on route_r8's routed block, extraction in its own session: 617 -> 2 slew violations (91 buffers), setup -88.5 -> -39.9 ps on the ECO's timing, 5,606 nets rerouted; router alone: 23,568 / 6,423 violations after passes 1 and 2 (36 min each, peak 41.6 GB), stopped in pass 3 by DRT-1231 after 80 min"
 eco_r8_t4,dab85e5,eco,-39.7,,0.1,,,,,"vt_swap first, swapped cells locked, only changed nets rerouted: 377 nets; shift crossings -6.7 -> +0.1 ps at FF with 31 delay cells; router 3,466 violations at 90% of pass 1, stopped"
 eco_r8_t5,dab85e5,eco,-39.7,,0.1,,,,,"as t4 with 354 neighbouring nets rerouted as well (731 nets; that code was never committed): pass 1 6,166 violations in 32 min, pass 2 1,841 at 90%, DRT-1231 in pass 3 on the same unchanged D pin after 70 min; neighbour rerouting dropped"
+route_r9_place,38abf27,placement,6.0,0.0,,,,,,"make in a clean clone, 8 threads: synthesis to pdn 3 min, placement 39 min; identical to route_r8; placement stage rerun (17 min) after the pull of 98fad6b changed margins.tcl"
+route_r9_cts,98fad6b,cts,-62.2,-18531.2,15.0,,,16955.8,128868,"skew 39.2 ps at SS, port registers within 15.6 ps, 4,535 hold cells, hold trim downsized 34 cells; line buffer input hold 13.4 ps; shift-mode crossing repair stuck at -59.5 ps (registers.reply_data[9]/SI), route_r8 reached +15.6; 50 min"

@@ -101,10 +101,14 @@ Closed:
   the stacked macros apart) and the clocks (clock-pin slew 45.0 ps at TT with
   the leaf buffers at their registers) closed with this run
 - hand-off views from the final database, each read back by `make views`
-  (on `route_r6`'s block, which is not signed off)
-- own scripts that pass on run `route_r6`: the four-state Icarus run, SLVT
-  share, SRAM power and the scan shift (16 chains flush); on `route_r7`'s
-  placement the floorplan and scan targets pass
+  (on `route_r8`'s unrepaired block, which is not signed off: GDS, LEF with
+  1,579 reserved M7 tracks free, Liberty at SS, TT and FF each in its own
+  session and within 0.4 ps of the netlist's mean clock-to-output, netlist,
+  SPEF per corner, SDC per mode)
+- own scripts that pass on run `route_r8`'s final block: SLVT share, SRAM
+  power (45.30 mW for the 18 macros) and the floorplan check; on `route_r6`
+  the four-state Icarus run and the scan shift (16 chains flush); on
+  `route_r7`'s placement the scan targets
 
 Open (each with its figures in `signoff/pending`):
 
@@ -138,16 +142,25 @@ Open (each with its figures in `signoff/pending`):
 - the stage margins fail against `route_r8`'s sign-off (synthesis, floorplan,
   placement and the tree stage are 35 to 92 ps off), and are refitted once a
   repaired block is signed off
-- flat timing, the clock-slew check on a routed tree and the views of
-  `route_r8` (running at the time of writing), and `runs/signoff.csv` for a
-  whole run with `--record`
+- the own clock-slew check on `route_r8`'s routed tree: 117 of 18,941 tree
+  pins over 60 ps at SS (buffer and clock-gate inputs, worst 88.8 ps; no
+  register or SRAM pin), while sign-off's register clock pins pass at TT;
+  the tree is built to 60 ps on placement estimates
+- flat timing on `route_r8` shows the same misses as the sign-off (setup
+  -87.2 ps at SS, hold -1.7 ps at FF func and -6.7 ps at FF shift), and
+  `runs/signoff.csv` waits for a whole run with `--record`
 - `make signoff` from a clean checkout takes about 7 hours (synthesis and
   placement 44 min, tree 46 min, global route 35 to 45 min, detailed route
   2 h 18 min at 8 threads and up to 44 GB, the ECO stage, fill 17 min, the
   sign-off run 56 min at 8 jobs), against the one session it must fit in
-- run `route_r9` (clean clone at 98fad6b, ECO scripts of 969aa14) is through
-  placement (+6.0 ps, as `route_r8`) and in its tree and global-route
-  stages; its detailed route, ECO and sign-off are next
+- run `route_r9` (clean clone, flow of 98fad6b, ECO scripts of 969aa14;
+  `runs/route_r9.rst`) is through placement (+6.0 ps) and the tree (-62.2 ps
+  at SS, skew 39.2 ps, as `route_r8`) and in its global-route stage; its
+  detailed route, ECO and sign-off are next. In its tree stage the
+  shift-mode crossing repair stayed at -59.5 ps on one scan input
+  (`registers.reply_data[9]`), where `route_r8`'s reached +15.6 ps; the
+  one-period bound that the repair now keeps (b4d9ea2) is the difference,
+  and why it stops the repair is not yet known
 
 ## Building
 
