@@ -32,6 +32,10 @@ The shift-mode crossing repair did not move: ``cts: shift mode before repair: wo
 -59.5 ps`` and after it the same, with 106 hold buffers placed on other endpoints and
 ``registers.reply_data[9]$_SDFF_PN0_/SI`` left at -59.5 ps. In route_r8 the same repair went from
 -49.3 to +15.6 ps. The difference in the repair is the one-period bound on the crossings that
-b4d9ea2 keeps during it, first used in this run; why it stops the repair on that scan input was
-not found in this session. The global-route stage and the ECO stage repair the shift crossings
-again.
+b4d9ea2 keeps during it, first used in this run. Set from clock to clock, it also covered the scan
+inputs, which shift times from the clk port with 4 ns of input delay: the path from
+``scan_in[14]`` to that SI pin read -3,599.8 ps of setup on the tree's checkpoint, and the repair
+does not add delay to a path with negative setup slack. With the bound set from registers to
+registers the same path reads +5,869 ps and the crossings from ``registers.request_index[0]`` to
+``bcw_ld[22]`` keep it. The change touches the tree and global-route stages' scripts, so this
+run's tree and global route are run again from its placement.

@@ -158,9 +158,11 @@ Open (each with its figures in `signoff/pending`):
   at SS, skew 39.2 ps, as `route_r8`) and in its global-route stage; its
   detailed route, ECO and sign-off are next. In its tree stage the
   shift-mode crossing repair stayed at -59.5 ps on one scan input
-  (`registers.reply_data[9]`), where `route_r8`'s reached +15.6 ps; the
-  one-period bound that the repair now keeps (b4d9ea2) is the difference,
-  and why it stops the repair is not yet known
+  (`registers.reply_data[9]`), where `route_r8`'s reached +15.6 ps: the
+  one-period bound that the repair keeps (b4d9ea2) also covered the scan
+  inputs, whose 4 ns shift input delay made the path's setup read
+  -3,599.8 ps; the bound now covers registers only (e9d5e19), which makes
+  this run's tree and global route run again
 
 ## Building
 
