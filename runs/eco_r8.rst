@@ -78,7 +78,7 @@ points for either. The register of trials 2 and 5 was untouched by the repair, k
 and place, and had one stored access point on every pin in the repaired block; the router runs
 with ``-no_pin_access`` there, on the access points that the routing stage stored, and changed
 cells took those of a twin (same master, orientation and track phase). The stage now lets the
-router compute its own pin access instead, and the twins are gone (commit below).
+router compute its own pin access instead, and the twins are gone (969aa14).
 
 Trial 3 was first started by hand without the stage's ``PNR_REPAIR_SKIP`` setting, which make
 passes, and stopped at the setup repair with a Tcl error; it was then run with it.
