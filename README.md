@@ -56,7 +56,7 @@ it. Figures name their run, and each run names its commit in `runs/runs.csv`.
 | outline | die at most 77,300 um2, fixed | 303.264 x 254.88 um (77,296 um2) | `route_r7` (floorplan) |
 | starting utilisation | 52% | 51.9% | `route_r7` (floorplan) |
 | SLVT share | 25% of cells | 4.4% after global route | `route_r8` |
-| scan | 16 chains | 16 chains of 879 and 880 flops, 3 lockup latches, every chain ends in clk | `route_r7` (placement) |
+| scan | 16 chains | 16 chains of 882 and 883 flops (14,118), 3 lockup latches, every chain ends in clk; all 16 flush in the scan shift simulation of the final netlist | `route_r8` |
 | mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `route_r8` sign-off (RTL of e594a56) |
 | line and branch coverage | 90% | pass | `route_r8` (sign-off) |
 | SRAM power | at least 2.0 mW accessed and 0.2 mW idle | pass (43.13 mW for the 18 macros) | `route_r6` (own check) |
@@ -106,9 +106,8 @@ Closed:
   session and within 0.4 ps of the netlist's mean clock-to-output, netlist,
   SPEF per corner, SDC per mode)
 - own scripts that pass on run `route_r8`'s final block: SLVT share, SRAM
-  power (45.30 mW for the 18 macros) and the floorplan check; on `route_r6`
-  the four-state Icarus run and the scan shift (16 chains flush); on
-  `route_r7`'s placement the scan targets
+  power (45.30 mW for the 18 macros), the floorplan check and the scan shift
+  (all 16 chains flush); on `route_r6` the four-state Icarus run
 
 Open (each with its figures in `signoff/pending`):
 
