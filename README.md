@@ -107,7 +107,8 @@ Closed:
   SPEF per corner, SDC per mode)
 - own scripts that pass on run `route_r8`'s final block: SLVT share, SRAM
   power (45.30 mW for the 18 macros), the floorplan check and the scan shift
-  (all 16 chains flush); on `route_r6` the four-state Icarus run
+  (all 16 chains flush), beside the four-state Icarus run (`make xcheck`,
+  also in `make ci`)
 
 Open (each with its figures in `signoff/pending`):
 
