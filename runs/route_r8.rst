@@ -205,3 +205,38 @@ M4 with 290 vias; its extracted resistance is 10.1 kohm, which rc.tcl's per-laye
 within 3% from that geometry, but the global routes had its far pins at 291.6 ps of slew, against
 420.9 ps routed (flow extraction). The ECO stage's repair_design mends such nets once they are
 extracted.
+
+Own checks and views of the unrepaired block
+--------------------------------------------
+
+``make -k views xcheck check-floorplan check-slvt check-clock-slew check-flat-timing
+check-sram-power check-scan-shift check-rc check-sram-branch`` with ``-o`` on every checkpoint,
+11:12 to 12:56 beside other runs at 3 and 4 threads:
+
+.. code-block:: text
+
+   view lef: bouzouki 303.264 x 254.880 um, signal pins 296 on M4, 391 on M5, 202 on M6, VDD and VSS on M9, 1579 reserved M7 tracks free of 1953 M7 shapes
+   view liberty ss: mean clock-to-output 760.1 ps, netlist 760.5 ps
+   XCHECK PASS
+   floorplan check: pass
+   slvt: pass
+   FAIL clock slew: SS func: 189 pin edges on 117 of 18941 tree pins over the limit
+   clock slew: buffer    4562 pins, worst 88.8 ps, 99 over
+   clock slew: gate       230 pins, worst 74.7 ps, 18 over
+   clock slew: flop     14126 pins, worst 53.2 ps, 0 over
+   FAIL flat timing: negative slack at SS func
+   FAIL flat timing: negative slack at FF func
+   FAIL flat timing: negative slack at FF shift
+   sram power: 18 macros, 45.30 mW in the workload with the added figures
+   sram power: pass
+   scan shift: all 16 chains flush
+   FAIL rc: M7 capacitance is +7.1% from extraction
+   FAIL rc: clock capacitance is -11.8% from extraction
+   FAIL rc: only 73.7% of the endpoints are within 15 ps
+   FAIL rc: 30 endpoints are more than 40 ps off
+   sram branch: SRAMs 182.0 to 239.9 ps at FF, worst input hold 17.6 ps (planar_unit.line_buffer[2].memory.macro), 0 misses
+
+The flat timing read SS func -87.2 ps setup, FF func -1.7 ps hold and FF shift -6.7 ps hold. The
+SRAM branch check reads the tree stage's checkpoint, where the line buffers' inputs keep 17.6 ps
+or more: the 13.4 ps in the stage's log comes right after legalisation, before the later hold
+repair of that stage. Its pending row goes.

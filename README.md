@@ -45,7 +45,7 @@ it. Figures name their run, and each run names its commit in `runs/runs.csv`.
 | port registers from their mean clock arrival (sign-off) | 45.45 ps | 31.7 ps at SS (81.8 ps in `route_r6`) | `route_r8` |
 | clock-pin slew at TT (sign-off) | 60 ps | 45.0 ps (`route_r7`: 74.6 ps on 14 pins) | `route_r8` |
 | data pin slew (sign-off) | 320 ps | **415.9 ps** on 267 pins at SS, ECO repair off; the ECO trials reach 2 flow violations over the corners | `route_r8`; `eco_r8_t2` |
-| SRAM input hold at FF, each SRAM clocked no later than the register mean | 15 ps at the tree | **13.4 ps** (three line buffers under the margin after legalisation), no SRAM late | `route_r8` (clock tree) |
+| SRAM input hold at FF, each SRAM clocked no later than the register mean | 15 ps at the tree | 17.6 ps (`planar_unit.line_buffer[2]`) on the tree stage's checkpoint, no SRAM late (`make check-sram-branch`); 13.4 ps in the stage's log right after legalisation | `route_r8` (clock tree) |
 | routing violations | 0 | 0 at sign-off, after seven router iterations (2 h 18 min at 8 threads); `route_r7` left 8 at abutting macros | `route_r8` |
 | DRC deck | clean | pass | `route_r8` |
 | worst setup slack at SS, synthesis | +150 ps margin | +147.5 ps (RTL of d420166); +145.2 ps (RTL of e594a56) | `route_r7`; `make synth` at e594a56 |
@@ -134,11 +134,10 @@ Open (each with its figures in `signoff/pending`):
   router had been told to reuse. The stage now repairs setup by
   threshold-voltage swaps alone, reroutes only changed nets and lets the
   router compute its own pin access (969aa14); that router is not yet run.
-- SRAM input hold at the tree: the three line buffers keep 13.4 to 14.4 ps at
-  FF against the 15 ps margin in `route_r8`
-- the RC correlation: per-layer capacitance within 2.3% and the clock-net
-  estimate within 0.1% with the fitted values, but only 63.3% of the 1,000
-  worst endpoints within 15 ps (`runs/correlation.rst`)
+- the RC correlation on `route_r8` with the values fitted to `route_r6`: M7
+  capacitance +7.1% and clock nets -11.8% from extraction, 73.7% of the 1,000
+  worst endpoints within 15 ps against 90%, 30 beyond 40 ps
+  (`runs/correlation.rst` for the fit)
 - the stage margins fail against `route_r8`'s sign-off (synthesis, floorplan,
   placement and the tree stage are 35 to 92 ps off), and are refitted once a
   repaired block is signed off
