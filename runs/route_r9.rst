@@ -39,3 +39,10 @@ does not add delay to a path with negative setup slack. With the bound set from 
 registers the same path reads +5,869 ps and the crossings from ``registers.request_index[0]`` to
 ``bcw_ld[22]`` keep it. The change touches the tree and global-route stages' scripts, so this
 run's tree and global route are run again from its placement.
+
+Global route (scripts before e9d5e19)
+-------------------------------------
+
+The stage started at 12:19 and read -127.2 ps at SS before its repair (total -64,652 ps; route_r8
+-126.8 ps). Its slew repair to 70% of the limit and the setup repair were still running when this
+record was written; since e9d5e19 changes its scripts, the stage runs again in any case.
