@@ -188,7 +188,9 @@ than 90% of the 1,000 worst setup endpoints are within 15 ps of their
 extracted slack, or when any is more than 40 ps off. The fitted file is
 written beside the result, and ``make rc-update`` copies it into
 ``flow/tech/rc.tcl``. The figures of the last fit are in the run records
-(``runs/route_r6.rst`` for run ``route_r6``). A new block should run
+(``runs/route_r9.rst`` for run ``route_r9``, whose fit the file now holds:
+the layers moved by under 4%, the vias by up to 4%, and the clock nets' capacitance from 0.138 to
+0.155 fF/um, which the fit of ``route_r6`` had left 11.1% under extraction). A new block should run
 ``check-rc`` on its first routed database before trusting the stage margins.
 
 Threshold voltage, port buffers and useful skew
