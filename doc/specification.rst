@@ -452,12 +452,11 @@ Timing margins
 
 Each stage must leave setup slack at SS for what the later stages take away.
 The table is ``flow/tech/margins.tcl``, and the flow repairs to it. Each
-margin is the stage's worst setup slack in run ``route_r6`` less that run's
-signed-off -132.6 ps, rounded to 5 ps (``make stage-margins-fit``), so that
+margin is the stage's worst setup slack in run ``route_r9`` less that run's
+signed-off -65.3 ps, rounded to 5 ps (``make stage-margins-fit``), so that
 every stage's slack less its margin comes within 25 ps of the signed-off
-figure. The table is refitted from each signed-off run. The clock tree of
-``route_r6`` cost 193 ps, most of which the designed tree removes, so its row
-is expected to change most.
+figure. The table is refitted from each signed-off run; the previous fit, from
+``route_r6`` (signed off at -132.6 ps), had 290, 275, 130, -65, 0 and 0.
 
 .. list-table::
    :header-rows: 1
@@ -465,30 +464,30 @@ is expected to change most.
 
    * - stage
      - margin (ps)
-     - slack in ``route_r6`` (ps)
+     - slack in ``route_r9`` (ps)
    * - synthesis
-     - 290
-     - +155.0, ideal clocks
+     - 210
+     - +145.2, ideal clocks
    * - floorplan
-     - 275
-     - +140.9, ideal clocks with the scan flops
+     - 195
+     - +131.5, ideal clocks with the scan flops
    * - placement
-     - 130
-     - -4.2, placement estimate
+     - 75
+     - +7.5, placement estimate, after the SLVT pass (which keeps its own 130 ps threshold)
    * - clock tree
-     - -65
-     - -197.1, placement estimate with the built tree
+     - -45
+     - -111.0, placement estimate with the built tree
    * - global route
      - 0
-     - -148.9, global-route estimate (the fit gives -15, held at 0 as the repair target)
+     - -65.2, global-route estimate
    * - detailed route
      - 0
-     - -132.9, our extraction
+     - -67.9, our extraction (the fit gives -5, held at 0 as the ECO's repair target)
    * - sign-off
      - 0
-     - -132.6
+     - -65.3
 
-Hold is repaired at FF with 15 ps at the clock tree, 10 ps at global route and
+Hold is repaired at FF with 15 ps at the clock tree, 15 ps at global route and
 none after routing, where our extraction and sign-off's read the same -60.7 ps
 in ``route_r6``.
 

@@ -41,14 +41,16 @@ repair_tie_fanout [get_lib_pins */$tie_high_cell/$tie_high_pin]
 
 # Setup repair stops after 1,500 moves. Uncapped, it worked on 2,400 violating endpoints of the
 # first netlist for over 50 minutes without finishing.
-# The SLVT pass then takes every logic cell under the stage's margin, worst first, up to 18% of
-# the logic cells: the later repairs swap about 2% each at global route and in the ECO, under the
-# 25% cap (flow/scripts/slvt_assign.tcl).
+# The SLVT pass then takes every logic cell under 130 ps, worst first, up to 18% of the logic
+# cells: the later repairs swap about 2% each at global route and in the ECO, under the 25% cap
+# (flow/scripts/slvt_assign.tcl). The 130 ps was the stage's margin when route_r9 measured the
+# pass (18,505 cells under it reached the 18% share); it stays, now that the margin is refitted.
 set slvt_share 0.18
+set slvt_threshold 130
 if {![quick_run]} {
   set skipped [cut_skipped_units]
   repair_timing -setup -setup_margin [dict get $setup_margin placement] -skip_last_gasp -max_iterations 1500
-  assign_slvt [dict get $setup_margin placement] $slvt_share
+  assign_slvt $slvt_threshold $slvt_share
   restore_skipped_units $skipped
 }
 
