@@ -134,3 +134,19 @@ generator cases failed as they must.
    PASS generator equivalence bad case: the mutant fails the BMC and the proof
    PASS  sdc          23 of 23 items passed, 142 s
    real	21m14.779s
+
+Wire RC from route_r9
+---------------------
+
+``.ci/run`` on a clean clone of 41a4c9c (``flow/tech/rc.tcl`` refitted to ``route_r9``) with an
+empty ``HOME`` passed in 18 min 7 s, beside the global route of ``route_r10`` at 8 threads. The
+quick placement reads the new wire values; the failing floorplan, pin and generator cases failed
+as they must.
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 19 s
+   PASS  constrained  19 of 19 items passed, 131 s
+   PASS  exceptions   3 of 3 items passed, 131 s
+   PASS  sdc          23 of 23 items passed, 132 s
+   real	18m6.854s

@@ -53,3 +53,6 @@ route_r9_grt2,1d10aea,global_route,-64.5,-888.0,15.0,0,,17139.2,129920,"global r
 route_r9_route,1d10aea,route,,,,,0,,,"detailed route to 0 violations in 8 iterations, 2 h 21 min 43 s at 8 threads, peak 43.8 GB (first pass 28,183 violations in 44 min)"
 route_r9_eco_try,1d10aea,eco,-67.0,-1253.0,6.0,,,,,"ECO repair on the routed block: 12 slew violations over the corners -> 2 (35 cells), 482 VT swaps, setup unchanged at -67.0 ps, 121 nets to reroute; stopped before its router for the session's time and run again with PNR_ECO=0"
 route_r9_signoff,1d10aea,signoff,-65.3,-1154.0,7.3,,0,17141.9,129947,"signoff run --record on the routed block, ECO repair off: SIGNOFF FAIL; open slack (84 of 31,657 endpoints, input paths; output -5.4 ps at final_data[15]) and electrical (8 slew pins at SS); hold passes everywhere; record row removed; IR 1.20%, 58.9 mW"
+route_r10_grt,5dadd3c,global_route,-64.5,-912.3,15.0,0,,17146.7,130015,"route_r9's tree checkpoint, global route with 9a9180e's useful skew before repair (56 then 17 moves; TNS -6,542 -> -2,915 ps before repair, as in grt_skew_t3); after repair -64.5 ps and TNS -912 ps, the same worst as route_r9 without useful skew (-64.5, -888): candidates.entry_bi was held by 7.3 ps of launch slack that the repair then raised to 102.6 ps; SLVT 17.1%; shift crossings -10.8 -> +15.0 ps; detailed routing not started; 43 min at 8 threads"
+slewcal,41a4c9c,global_route,,,,,,,,"route_r9's tree checkpoint read again for clock slew at SS on its worst routed tree pins: placement estimate with route_r6's clock RC 39 to 51 ps, with route_r9's fit 43 to 56 ps, global routes 52 to 74 ps, routed 64 to 105 ps; SRAM gate outputs (ICGx5) 73 to 75 ps on every estimate; with clock nets on M4 to M7 the worst nets between tree cells on the global routes 72.9 -> 63.0 and 64.1 -> 54.8 ps, the SRAM branch segment sram_branch_47 73.7 -> 84.6 ps"
+skew2,9a9180e (useful_skew.tcl; trial script not committed),global_route,-39.0,-187.5,-36.2,,,,,"route_r10's repaired global routes (routed again: -57.3 ps, TNS -1,469 ps), useful skew after repair in two rounds (62 moves, then 1; -50.1 ps, TNS -822 ps) and a second setup repair: -39.0 ps, TNS -188 ps, FF hold -36.2 ps before hold repair; worst candidates.entry_bi (one 24 ps lag, the next refused by 1.1 ps of the 35 ps window), planar_unit.engine.stage_two.sum_stage[0][6] -36.8 ps"
