@@ -607,14 +607,19 @@ has the same ENA, SE and CLK inputs as the original.
 
 The trunk starts with a BUFx12f (``clock_root``) at the clock port and runs one line into each bay.
 Inside a bay, each node splits its taps in halves across their longer extent and sits at their
-centre. Nodes and repeaters are BUFx12f (``clock_trunk_N``) every 75 um of M5-estimated wire. A node
+centre. Nodes and repeaters are BUFx12f (``clock_trunk_N``) every 75 um of M5-estimated wire; a
+repeater that would land on a macro moves off it, and a line takes one more repeater until no
+segment is longer than 82.5 um (on ``route_r9`` a moved repeater left an 89 um segment that read
+105 ps of slew at SS, routed). The global router puts clock nets on M4 to M7. A node
 closer than half a step to its parent drives its children from the parent's net. The last buffer
 of each line is the tap. A tap net carries the clock pins of its region's gates and one BUFx8
 (``clock_free_N``) for the ungated registers. The builder (``clock_tree_synthesis -clk_nets``) then
 builds the tap nets, the ungated nets and every gate's net, and nothing above the taps.
 
-After the builder, every tree driver whose loads see more than their limit of slew at SS is sized
-up (BUFx4 to BUFx12f, ICGx1 to ICGx5). The limit is 55 ps on nets that feed registers and SRAMs
+After the builder, every tree driver whose pins see more than their limit of slew at SS is sized
+up (BUFx4 to BUFx12f, ICGx1 to ICGx5). The driver's own output pin counts as well as its loads:
+the SRAM views measure slew between 20% and 80%, so on ``route_r9`` an SRAM gate read 58 ps at the
+SRAM's pin and 74 ps at its own output, which the own check and sign-off also read. The limit is 55 ps on nets that feed registers and SRAMs
 and 42 ps on nets that feed tree buffers and gates: on ``route_r8`` the routed register clock pins
 stayed under the estimate (53.2 ps at worst), while nets between tree cells routed up to 1.38 times
 slower (``clknet_0_candidates.orig_clock``, 64.4 ps estimated, 88.8 ps extracted). Where the driver
@@ -636,9 +641,11 @@ logic between the port and each enable is moved next to its gate after the tree 
 copied where a cell also feeds other logic. The registered side inputs of that logic then carry
 the long wire (``runs/port_gates_t10.rst``).
 
-Each SRAM gate (ICGx3, placed 7 um in front of its SRAM's clock pin) hangs on the latest trunk
-net that still reaches the SRAM 55 ps before the earliest register at FF, by an estimate of
-0.22 ps per um of line and 30 ps for the gate. A BUFx8 at the trunk buffer starts the line, so
+Each SRAM gate (ICGx3, placed 7 um in front of its SRAM's clock pin) drives the SRAM's 25 fF clock
+pin through a BUFx8 beside it (``sram_drive_N``): driving the pin itself, even an ICGx5 read 73
+to 75 ps at its output at SS on every estimate and routed (``route_r9``), over the 60 ps limit. The
+gate hangs on the latest trunk net that still reaches the SRAM 55 ps before the earliest register
+at FF, by an estimate of 0.22 ps per um of line and 40 ps for the gate and its buffer. A BUFx8 at the trunk buffer starts the line, so
 that the trunk net takes one pin and no wire. BUFx4 cells in front of the gates then bring every
 SRAM to 55 ps before the earliest register at FF, within 10 ps.
 

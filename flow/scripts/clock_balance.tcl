@@ -114,17 +114,20 @@ proc tree_nets {} {
   return $found
 }
 
-# Worst input slew at SS on a tree net, its limit, and the tree cells that it feeds
+# Worst slew at SS on a tree net, its limit, and the tree cells that it feeds. The driver's own
+# pin counts too: route_r9's SRAM gates read 74 ps at their output and 58 ps at the SRAM pin,
+# whose view measures slew between 20% and 80% instead of 10% and 90%, and the own check and
+# sign-off read every tree pin.
 proc tree_net_slew {net} {
   set slew 0.0
   set tree_loads {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
       continue
     }
     set pin [get_pins [pin_name $iterm]]
     set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
       lappend tree_loads [$iterm getInst]
     }
   }

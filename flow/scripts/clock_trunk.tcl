@@ -260,14 +260,32 @@ set trunk_step 75.0
 set trunk_cell BUFx12f_ASAP7_75t_L
 set trunk_index 0
 
+# A repeater that lands on a macro moves off it (free_point), which lengthened route_r9's SRAM
+# line segment to sram_branch_47 to 89 um (105 ps of slew at SS, routed). The line takes one more
+# repeater until no segment is longer than the step by over 10%.
 proc add_line {from to input_net {prefix clock_trunk}} {
   lassign $from x0 y0
   lassign $to x1 y1
-  set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $::trunk_step)))}]
+  set step $::trunk_step
+  set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $step)))}]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set points {}
+    set previous $from
+    set longest 0.0
+    for {set index 1} {$index <= $count} {incr index} {
+      set fraction [expr {double($index) / $count}]
+      set point [free_point [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]]
+      set longest [expr {max($longest, [distance $previous $point])}]
+      lappend points $point
+      set previous $point
+    }
+    if {$longest <= 1.1 * $step} {
+      break
+    }
+    incr count
+  }
   set net $input_net
-  for {set index 1} {$index <= $count} {incr index} {
-    set fraction [expr {double($index) / $count}]
-    set point [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+  foreach point $points {
     set net [add_buffer $::trunk_cell [format "%s_%d" $prefix [incr ::trunk_index]] $point $net]
   }
   return $net

@@ -191,7 +191,8 @@ proc check_sram_branch {stage} {
 # pin and no wire.
 set sram_lead 55e-12
 set line_delay 0.22e-12
-set gate_delay 30e-12
+set gate_delay 40e-12
+set sram_drive_index 0
 estimate_parasitics -placement
 set sram_target [expr {[earliest_register] - $sram_lead}]
 set trunk_points {}
@@ -237,6 +238,14 @@ foreach sram $srams {
   lassign $latest estimate trunk_point net
   set start [add_buffer BUFx8_ASAP7_75t_L "sram_branch_[incr trunk_index]" $trunk_point $net]
   [$gate findITerm CLK] connect [add_line $trunk_point $gate_point $start sram_branch]
+
+  # The gate drives the SRAM's clock pin through a BUFx8 beside it. Driving the 25 fF pin itself,
+  # even an ICGx5 read 74 ps at its output at SS on route_r9's routed block, over the 60 ps limit.
+  set sram_clock [$sram findITerm clk]
+  set gate_net [$sram_clock getNet]
+  $sram_clock disconnect
+  set drive_net [add_buffer BUFx8_ASAP7_75t_L "sram_drive_[incr sram_drive_index]" $gate_point $gate_net]
+  $sram_clock connect $drive_net
 }
 repair_clock_wires
 puts "cts: SRAM branch of [expr {$trunk_index - $sram_buffer_index}] buffers"

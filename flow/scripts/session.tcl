@@ -96,8 +96,17 @@ proc restore_skipped_units {cells} {
 # Placement sees the platform's flat adjustment of 0.25. Global routing takes more off M2, where
 # the cells' pins are reached, and less from M4 up: with the flat 0.25, FastRoute's maze rerouting
 # had not converged after 105 minutes (run route_r4).
+# The global router puts clock nets on M4 to M7. M2 and M3 have 1.7 times the resistance of M4,
+# and route_r9's routed tree read up to 105 ps of slew at SS against the 60 ps limit. Routed again
+# globally with M4 to M7, the same tree's two worst nets between tree cells went from 72.9 to 63.0
+# ps and from 64.1 to 54.8 ps on the global routes at SS (trial slewcal), and its worst
+# register-pin net from 47.9 to 44.0 ps.
 proc set_layers {{stage placement}} {
-  set_routing_layers -signal M2-M7 -clock M2-M7
+  if {$stage eq "routing"} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+  } else {
+    set_routing_layers -signal M2-M7 -clock M2-M7
+  }
   if {$stage eq "routing"} {
     set_global_routing_layer_adjustment M2 0.4
     set_global_routing_layer_adjustment M3 0.25
