@@ -223,6 +223,16 @@ led 33, and the second lagged 3 and led 14, which took the total negative slack 
 routes from -6,542 to -2,915 ps before any repair; the worst path, from ``recon_x[10]`` at the top
 edge (-150.6 ps), is a long wire to a register already 38 ps after the mean.
 
+Run ``route_r10`` then showed that those rounds change the repair's start but not its end: after
+the repair its global routes read -64.5 ps (total -912 ps), as ``route_r9``'s without useful skew
+(-64.5 ps, -888 ps). Launch paths that the repair mends had held the moves back:
+``candidates.entry_bi``, the worst endpoint, showed 7.3 ps of slack on its launch side before the
+repair and 102.6 ps after it. The stage therefore runs up to two more rounds on the repaired
+routes, each routed, and repairs setup a second time. On ``route_r10``'s repaired routes (trial
+``skew2``) that went from -57.3 ps (total -1,469 ps) to -39.0 ps (total -188 ps), with FF hold at
+-36.2 ps for the hold repair that follows. A lead leaves the last load of a leaf buffer where it
+is, so that no buffer is left without loads.
+
 Stage margins
 -------------
 

@@ -56,3 +56,6 @@ route_r9_signoff,1d10aea,signoff,-65.3,-1154.0,7.3,,0,17141.9,129947,"signoff ru
 route_r10_grt,5dadd3c,global_route,-64.5,-912.3,15.0,0,,17146.7,130015,"route_r9's tree checkpoint, global route with 9a9180e's useful skew before repair (56 then 17 moves; TNS -6,542 -> -2,915 ps before repair, as in grt_skew_t3); after repair -64.5 ps and TNS -912 ps, the same worst as route_r9 without useful skew (-64.5, -888): candidates.entry_bi was held by 7.3 ps of launch slack that the repair then raised to 102.6 ps; SLVT 17.1%; shift crossings -10.8 -> +15.0 ps; detailed routing not started; 43 min at 8 threads"
 slewcal,41a4c9c,global_route,,,,,,,,"route_r9's tree checkpoint read again for clock slew at SS on its worst routed tree pins: placement estimate with route_r6's clock RC 39 to 51 ps, with route_r9's fit 43 to 56 ps, global routes 52 to 74 ps, routed 64 to 105 ps; SRAM gate outputs (ICGx5) 73 to 75 ps on every estimate; with clock nets on M4 to M7 the worst nets between tree cells on the global routes 72.9 -> 63.0 and 64.1 -> 54.8 ps, the SRAM branch segment sram_branch_47 73.7 -> 84.6 ps"
 skew2,9a9180e (useful_skew.tcl; trial script not committed),global_route,-39.0,-187.5,-36.2,,,,,"route_r10's repaired global routes (routed again: -57.3 ps, TNS -1,469 ps), useful skew after repair in two rounds (62 moves, then 1; -50.1 ps, TNS -822 ps) and a second setup repair: -39.0 ps, TNS -188 ps, FF hold -36.2 ps before hold repair; worst candidates.entry_bi (one 24 ps lag, the next refused by 1.1 ps of the 35 ps window), planar_unit.engine.stage_two.sum_stage[0][6] -36.8 ps"
+cts_r13,3604e27 (uncommitted cts.tcl: SRAM lines every 50 um),cts,-51.2,-477.9,15.0,,,,129062,"route_r9's placement with the wire RC of 41a4c9c; each SRAM gate drives its SRAM through a BUFx8 and the driver's own pin counts in the slew repair; slew repair worst 59.3 ps at SS on 14 builder nets over the 42 ps inner limit (driven by BUFx12f, loads not downsizable); skew 45.4 ps (route_r9 46.3); SRAMs 205.8 to 244.2 ps and registers from 239.2 ps at FF, SRAM input hold 8.0 ps before the tree's hold repair and 15.1 ps after; 46 min at 4 threads"
+place_r14,3604e27 (with the margins of 3d35907),placement,6.1,0.0,,,,15804.1,119814,"route_r9's global placement, placement again with the refitted wire RC and margins (repair to 75 ps, SLVT pass at 130 ps): 18.0% SLVT (route_r9 +7.5 ps); 14 min at 4 threads"
+cts_r14,3604e27 (uncommitted cts.tcl and clock_trunk.tcl of the next commit),cts,-51.2,-966.7,15.0,,,,128965,"tree on place_r14 with the SRAM drive buffers, 75 um SRAM lines with the segment guard, and the driver pin in the slew repair; 74 SRAM branch buffers; slew repair worst 59.3 ps at SS, 18 nets over their limit; skew 48.8 ps at SS (mean 475.7 ps), port registers within 24.3 ps; SRAMs 202.4 to 249.0 ps and registers from 239.6 ps at FF, worst SRAM input hold 20.1 ps; 50 min at 4 threads"

@@ -6,6 +6,34 @@ source [file join $scripts_dir hold_unshare.tcl]
 source [file join $scripts_dir shift_hold.tcl]
 source [file join $scripts_dir useful_skew.tcl]
 
+# After a round of useful skew the parasitics are estimated from placement first and then from
+# the global routes. Estimated from the global routes alone, a round of leads only left the
+# estimator inconsistent and the next repair stopped (EST-0104) in trials grt_r13, grt_r13a,
+# grt_r13c, grt_r13m and grt_r14; routing every net again did not help (lead2_C), the two
+# estimates did (lead2_D).
+proc estimate_skew_round {} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+
+# Up to two rounds of useful skew, each routed before the next
+proc useful_skew_rounds {label} {
+  for {set round 0} {$round < 2} {incr round} {
+    global_route -start_incremental
+    set moves [apply_useful_skew [dict get $::setup_margin global_route]]
+    if {$moves > 0} {
+      detailed_placement
+    }
+    global_route -end_incremental -congestion_report_file $::pnr_dir/5_1_grt_congestion_skew.rpt
+    estimate_skew_round
+    puts [format "global route: %s round %d: %d moves, setup %.1f ps, total %.1f ps at SS" \
+      $label $round $moves [worst_slack -max] [total_negative_slack -max]]
+    if {$moves == 0} {
+      break
+    }
+  }
+}
+
 # Hold repair on the global routes, which reroutes the nets it touched
 proc repair_hold_on_routes {target} {
   global_route -start_incremental
@@ -40,20 +68,7 @@ if {![info exists ::env(PNR_GRT_REPAIR)] || $::env(PNR_GRT_REPAIR) ne "0"} {
   # Clock offsets first (useful_skew.tcl), each round routed before the next, so that the repairs
   # below work on what they leave. On route_r9's tree the two rounds made 56 and 17 moves and took
   # the total negative slack on the global routes from -6,542 to -2,915 ps (trial grt_skew_t3).
-  for {set round 0} {$round < 2} {incr round} {
-    global_route -start_incremental
-    set moves [apply_useful_skew [dict get $setup_margin global_route]]
-    if {$moves > 0} {
-      detailed_placement
-    }
-    global_route -end_incremental -congestion_report_file $pnr_dir/5_1_grt_congestion_skew.rpt
-    estimate_parasitics -global_routing
-    puts [format "global route: useful skew round %d: %d moves, setup %.1f ps, total %.1f ps at SS" \
-      $round $moves [worst_slack -max] [total_negative_slack -max]]
-    if {$moves == 0} {
-      break
-    }
-  }
+  useful_skew_rounds "useful skew"
   global_route -start_incremental
   # Slew is repaired to 70% of the limit. On broadcast nets of 40 to 60 loads, route_r8's routed
   # slew was 1.44 times this estimate (291.6 ps here, 420.9 ps extracted), and 267 pins broke the
@@ -63,6 +78,22 @@ if {![info exists ::env(PNR_GRT_REPAIR)] || $::env(PNR_GRT_REPAIR) ne "0"} {
   set skipped [cut_skipped_units]
   # The worst tenth of the endpoints only: on all 2,898 the repair had passed 689 moves in 19
   # minutes, at -149.5 ps from -211.6 after repair_design (trial on route_r5's tree)
+  repair_timing -setup -setup_margin [dict get $setup_margin global_route] -skip_last_gasp -max_iterations 400 \
+    -repair_tns 10
+  restore_skipped_units $skipped
+  global_route -end_incremental -congestion_report_file $pnr_dir/5_1_grt_congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  puts [format "global route: repaired: setup %.1f ps, total %.1f ps at SS" [worst_slack -max] [total_negative_slack -max]]
+
+  # Useful skew again on the repaired routes, and a second repair. Before the repair, launch paths
+  # that the repair then mends held moves back: candidates.entry_bi showed 7.3 ps on its launch side
+  # in route_r10's first round and 102.6 ps once repaired. On route_r10's repaired global routes,
+  # two such rounds (62 moves, then 1) and a second repair went from -57.3 ps (total -1,469 ps) to
+  # -39.0 ps (total -188 ps) at SS, with FF hold from +6.1 to -36.2 ps for the hold repair below
+  # (trial skew2).
+  useful_skew_rounds "useful skew after repair,"
+  global_route -start_incremental
+  set skipped [cut_skipped_units]
   repair_timing -setup -setup_margin [dict get $setup_margin global_route] -skip_last_gasp -max_iterations 400 \
     -repair_tns 10
   restore_skipped_units $skipped

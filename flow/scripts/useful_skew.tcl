@@ -111,6 +111,7 @@ proc apply_useful_skew {target} {
       ($arrival + $::skew_step > $mean + $::skew_window ? "kept: window" : "lag")}]
     lappend moves [list $verdict $name $clock "" $arrival $out]
   }
+  set leaving [dict create]
   dict for {name unused} $leads {
     if {[dict exists $lags $name]} {
       continue
@@ -127,11 +128,26 @@ proc apply_useful_skew {target} {
       lappend moves [list "kept: no buffer above" $name $clock "" 0 0]
       continue
     }
+    # The last load stays on its leaf buffer, so that no buffer is left without loads.
+    set loads 0
+    foreach iterm [[$clock getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set net_name [[$clock getNet] getName]
+    if {$loads - ([dict exists $leaving $net_name] ? [dict get $leaving $net_name] : 0) < 2} {
+      lappend moves [list "kept: last load" $name $clock "" 0 0]
+      continue
+    }
     set arrival [skew_arrival [skew_iterm_name $clock]]
     set lead [expr {$arrival - [skew_arrival "[$driver getName]/A"]}]
     set in [skew_slack $inst in]
     set verdict [expr {$in < $lead + $::skew_margin ? "kept: capture slack" :
       ($arrival - $lead < $mean - $::skew_window ? "kept: window" : "lead")}]
+    if {$verdict eq "lead"} {
+      dict incr leaving $net_name
+    }
     lappend moves [list $verdict $name $clock $driver $arrival $in]
   }
 
@@ -146,20 +162,9 @@ proc apply_useful_skew {target} {
       insert_buffer -buffer_cell $::skew_delay_cell -load_pins [list [skew_iterm_name $clock]] \
         -location [skew_centre [$clock getInst]] -buffer_name $buffer -net_name ${buffer}_out
     } elseif {$verdict eq "lead"} {
-      set net [$clock getNet]
-      $clock disconnect
-      $clock connect [[$driver findITerm A] getNet]
-      # A leaf buffer left without loads goes with its net
-      set loads 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        }
-      }
-      if {$loads == 0} {
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-      }
+      set pin [get_pins [skew_iterm_name $clock]]
+      disconnect_pin [get_nets -of_objects $pin] $pin
+      connect_pin [get_nets -of_objects [get_pins "[$driver getName]/A"]] $pin
     } else {
       puts [format "useful skew: %s %s (clock %.1f ps, slack on the other side %.1f ps)" $verdict $name $arrival $slack]
     }
