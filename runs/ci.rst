@@ -150,3 +150,20 @@ as they must.
    PASS  exceptions   3 of 3 items passed, 131 s
    PASS  sdc          23 of 23 items passed, 132 s
    real	18m6.854s
+
+Tree and global-route changes
+-----------------------------
+
+``.ci/run`` on a clean clone of 2ca8ec3 (clock slew fixes, useful skew after repair) with an empty
+``HOME`` passed in 31 min 58 s, while trial ``grt_r14`` ran its global route at 8 threads on the
+same 15 cores; ``make ci`` runs neither the tree nor the global route, so its checks are those of
+41a4c9c. The time is the oversubscribed machine's, not a measure of the CI's length.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 422 s
+   PASS generator equivalence: planar_generator.sv matches d420166
+   PASS generator equivalence bad case: the mutant fails the BMC and the proof
+   PASS  placement    2 of 2 items passed, 29 s
+   PASS  sdc          23 of 23 items passed, 180 s
+   real	31m58.323s

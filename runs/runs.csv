@@ -57,5 +57,9 @@ route_r10_grt,5dadd3c,global_route,-64.5,-912.3,15.0,0,,17146.7,130015,"route_r9
 slewcal,41a4c9c,global_route,,,,,,,,"route_r9's tree checkpoint read again for clock slew at SS on its worst routed tree pins: placement estimate with route_r6's clock RC 39 to 51 ps, with route_r9's fit 43 to 56 ps, global routes 52 to 74 ps, routed 64 to 105 ps; SRAM gate outputs (ICGx5) 73 to 75 ps on every estimate; with clock nets on M4 to M7 the worst nets between tree cells on the global routes 72.9 -> 63.0 and 64.1 -> 54.8 ps, the SRAM branch segment sram_branch_47 73.7 -> 84.6 ps"
 skew2,9a9180e (useful_skew.tcl; trial script not committed),global_route,-39.0,-187.5,-36.2,,,,,"route_r10's repaired global routes (routed again: -57.3 ps, TNS -1,469 ps), useful skew after repair in two rounds (62 moves, then 1; -50.1 ps, TNS -822 ps) and a second setup repair: -39.0 ps, TNS -188 ps, FF hold -36.2 ps before hold repair; worst candidates.entry_bi (one 24 ps lag, the next refused by 1.1 ps of the 35 ps window), planar_unit.engine.stage_two.sum_stage[0][6] -36.8 ps"
 cts_r13,3604e27 (uncommitted cts.tcl: SRAM lines every 50 um),cts,-51.2,-477.9,15.0,,,,129062,"route_r9's placement with the wire RC of 41a4c9c; each SRAM gate drives its SRAM through a BUFx8 and the driver's own pin counts in the slew repair; slew repair worst 59.3 ps at SS on 14 builder nets over the 42 ps inner limit (driven by BUFx12f, loads not downsizable); skew 45.4 ps (route_r9 46.3); SRAMs 205.8 to 244.2 ps and registers from 239.2 ps at FF, SRAM input hold 8.0 ps before the tree's hold repair and 15.1 ps after; 46 min at 4 threads"
-place_r14,3604e27 (with the margins of 3d35907),placement,6.1,0.0,,,,15804.1,119814,"route_r9's global placement, placement again with the refitted wire RC and margins (repair to 75 ps, SLVT pass at 130 ps): 18.0% SLVT (route_r9 +7.5 ps); 14 min at 4 threads"
-cts_r14,3604e27 (uncommitted cts.tcl and clock_trunk.tcl of the next commit),cts,-51.2,-966.7,15.0,,,,128965,"tree on place_r14 with the SRAM drive buffers, 75 um SRAM lines with the segment guard, and the driver pin in the slew repair; 74 SRAM branch buffers; slew repair worst 59.3 ps at SS, 18 nets over their limit; skew 48.8 ps at SS (mean 475.7 ps), port registers within 24.3 ps; SRAMs 202.4 to 249.0 ps and registers from 239.6 ps at FF, worst SRAM input hold 20.1 ps; 50 min at 4 threads"
+place_r14,3d35907,placement,6.1,0.0,,,,15804.1,119814,"route_r9's global placement, placement again with the refitted wire RC and margins (repair to 75 ps, SLVT pass at 130 ps): 18.0% SLVT (route_r9 +7.5 ps); 14 min at 4 threads"
+cts_r14,be0421f,cts,-51.2,-966.7,15.0,,,,128965,"tree on place_r14 with the SRAM drive buffers, 75 um SRAM lines with the segment guard, and the driver pin in the slew repair; 74 SRAM branch buffers; slew repair worst 59.3 ps at SS, 18 nets over their limit; skew 48.8 ps at SS (mean 475.7 ps), port registers within 24.3 ps; SRAMs 202.4 to 249.0 ps and registers from 239.6 ps at FF, worst SRAM input hold 20.1 ps; 50 min at 4 threads"
+grt_r13,3604e27 (uncommitted global_route.tcl: useful skew after repair),global_route,,,,,,,,"cts_r13's tree: stopped on EST-0104 at the first repair, after a second useful-skew round of leads only (16 leads); 14 min at 8 threads"
+grt_r13a_r13m_r13c_r14,be0421f (useful_skew.tcl variants),global_route,,,,,,,,"the same stop in four more trials: with clock nets on M4 to M7 and on M2 to M7, with the last load kept on its leaf buffer, with pins moved by network edits, and on cts_r14's tree (round 1: 20 leads); every failing round held leads only, while route_r10's second round (3 lags, 14 leads) had passed"
+lead2,be0421f (trial scripts),global_route,,,,,,,,"cts_r13's tree, one forced round of leads only (38 leads) and then repair_design: stops on EST-0104 as the flow did (lead2_A), also after routing every net again (lead2_C), and passes with the parasitics estimated from placement and then from the global routes (lead2_D), which 2ca8ec3 does after every round"
+grt_r14,2ca8ec3,global_route,-34.8,-414.2,10.8,0,,17152.7,130067,"cts_r14's tree with every script of 2ca8ec3 (M4 to M7 clock layers, useful skew before and after the first repair, estimates after each round): 104 and 20 moves before repair, -34.8 ps (TNS -388 ps) after it, 9 and 4 moves after it; end -34.8 ps, TNS -414 ps (route_r10 -64.5 and -912); worst candidates.entry_fits -34.8 and entry_bi -25.7 ps, recon port_data -23.1 ps, planar_unit.engine.stage_two.sum_stage[0][6] -15.1 ps; SLVT 17.4%; FF hold +2.8 ps on the routes before their hold repair and +10.8 ps after it (margin 15 ps); shift crossings +11.2 -> +15.1 ps; placement, tree and global route at 4 threads except this stage (8 threads, 69 min beside CI); not routed"

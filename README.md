@@ -32,7 +32,7 @@ name their run, and each run names its commit in `runs/runs.csv`.
 |---|---|---|---|
 | worst setup slack at SS, placed | -45 ps or better | +7.5 ps with 18.0% SLVT (`route_r8` +6.0 ps) | `route_r9` (9d51bbc) |
 | worst setup slack at SS, after the clock tree | 0 | **-57.6 ps** (total -590 ps; `route_r8` -62.2 and -18,589) | `route_r9` (9d51bbc) |
-| worst setup slack at SS, after global-route repair | 0 | **-64.5 ps** (total -888 ps; `route_r8` -64.7 and -28,802) | `route_r9` (1d10aea) |
+| worst setup slack at SS, after global-route repair | 0 | **-64.5 ps** (total -888 ps; `route_r8` -64.7 and -28,802); `route_r10` with useful skew before repair -64.5 ps (total -912 ps); trial `grt_r14` with every change of 2ca8ec3 **-34.8 ps** (total -414 ps), not routed | `route_r9` (1d10aea); `route_r10` (5dadd3c); `grt_r14` (2ca8ec3) |
 | worst setup slack at SS, routed (sign-off) | 0 | **-65.3 ps** (84 of 31,657 endpoints, total -1.154 ns, input paths from `pred_data[231]` first), ECO repair off; `route_r8` -89.1 ps on 1,324 | `route_r9` |
 | worst setup slack at SS, routed, the flow's extraction (ECO stage) | 0 | **-67.0 ps** (total -1,253 ps); hold +22.8, +16.6 and +6.0 ps at SS, TT and FF (`route_r8`: -88.5 ps, -29,731 ps, FF hold -1.2 ps) | `route_r9` |
 | worst output setup slack at SS (sign-off) | 0 | **-5.4 ps** at `final_data[15]` (1 of 254 outputs) | `route_r9` |
@@ -106,36 +106,47 @@ Closed:
 - own scripts that pass on run `route_r9`'s final block: SLVT share (17.19%),
   SRAM power (45.30 mW), the floorplan check, the scan shift (all 16 chains
   flush) and the four-state Icarus run (`make xcheck`, also in `make ci`)
-- `make ci` in 21 min 15 s on a clean clone of a4b24a3 (`runs/ci.rst`)
+- the wire RC refitted to `route_r9`'s extraction (41a4c9c) and the stage
+  margins refitted to its stages (3d35907); on `route_r9` itself every stage
+  now reads within 2.6 ps of its signed-off slack, which is a fit to that
+  run and not yet a test on a new one
+- `make ci` in 18 min 7 s on a clean clone of 41a4c9c, and in 32 min on
+  2ca8ec3 beside a global route at 8 threads (`runs/ci.rst`)
 
 Open (each with its figures in `signoff/pending`):
 
 - setup: -65.3 ps at SS at `route_r9`'s sign-off with the ECO repair off, on
   84 endpoints (total -1.154 ns), nearly all input paths from `pred_data`,
   `recon_data` and `cand_data`, and -5.4 ps on one output (`final_data[15]`).
-  The capturing registers sit up to 27 ps before the register mean that the
-  port budgets count from, and the `recon_*` paths cross the die from the top
-  edge. The useful skew of 9a9180e (registers that capture failing inputs
-  lagged within the port window, launching registers one tree level earlier)
-  took the total on this run's global routes from -6,542 to -2,915 ps before
-  repair in a trial; it is not yet in a full run
+  Input paths pay the OCV derate on the whole insertion delay (about 80 ps
+  between the reference register's late arrival and the capture register's
+  early one), and the path to `candidates.entry_bi` runs 200 um out and back.
+  Useful skew before the repair (9a9180e) changed nothing at the end of
+  `route_r10`'s global route (-64.5 ps); with useful skew after the repair
+  and the new tree (2ca8ec3) trial `grt_r14` reaches -34.8 ps on the global
+  routes, not yet routed (`runs/route_r10.rst`)
 - data-pin slew: 8 pins over 320 ps at SS (2 at TT and FF) on
   `route_r9`'s routed block; the ECO's repair takes them to 2 but needs its
   router, which has not yet finished a reroute on this block size (each
   pass visits the whole block, 32 to 36 minutes at 41 GB)
-- the own clock-slew check: 48 of 18,935 tree pins over 60 ps at SS (117 in
-  `route_r8`), led by the SRAM branch (`sram_branch_47/A`, 104.9 ps), which
-  the tree stage builds after its slew repair, and the SRAM gates' outputs
-  (74.2 ps); the tree's register skew rose to 46.3 ps at SS against the
-  stage's 40 ps target
+- the own clock-slew check: 48 of 18,935 tree pins over 60 ps at SS on
+  `route_r9` (117 in `route_r8`), led by an 89 um SRAM line segment
+  (`sram_branch_47/A`, 104.9 ps) and the SRAM gates' outputs (74.2 ps). The
+  causes are fixed in be0421f (a BUFx8 between each SRAM gate and its SRAM,
+  the driver's pin in the slew repair, no clock line segment over 82.5 um,
+  clock nets on M4 to M7), not yet measured routed; the tree's register
+  skew is 48.8 ps at SS in trial `cts_r14` against the stage's 40 ps target,
+  and the repair still reads 59.3 ps on 18 builder nets against its 42 ps
+  estimate limit
 - flat timing on `route_r9` shows the same setup miss (-69.1 ps at SS) and
   no hold miss
-- the RC correlation on `route_r9`: every layer within 2.7% of extraction,
-  but clock nets -11.1% and 66.0% of the 1,000 worst endpoints within 15 ps
-  against 90%; the stage margins: synthesis, floorplan and placement 57 to
-  80 ps off `route_r9`'s signed-off slack, the later stages within 25 ps;
-  both are refitted once a block is signed off. The SRAM branch check
-  passes on `route_r9`'s tree (15.4 ps of SRAM input hold at FF)
+- the RC correlation on `route_r9` (with `route_r6`'s fit): every layer
+  within 2.7% of extraction, but clock nets -11.1% and 66.0% of the 1,000
+  worst endpoints within 15 ps against 90%. The refit (41a4c9c) corrects
+  the clock nets; the endpoint spread is left, and neither is measured on a
+  new routed block yet. The stage margins pass on `route_r9` only because
+  they were fitted to it. The SRAM branch check passes on `route_r9`'s tree
+  (15.4 ps of SRAM input hold at FF) and on `cts_r14` (20.1 ps)
 - `make signoff` from a clean checkout takes about 6 h 30 min (synthesis and
   global placement 30 min, placement 16, tree 50, global route 53, detailed
   route 2 h 22 min at 8 threads and up to 43.8 GB, ECO pass-through 7, fill
