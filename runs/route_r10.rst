@@ -116,3 +116,14 @@ Worst endpoints: ``candidates.entry_fits`` -34.8 ps and ``entry_bi`` -25.7 ps (f
 ps better at the worst endpoint; part of it comes from the new placement and tree, since
 ``cts_r14`` read -51.2 ps against ``route_r9``'s -57.6 ps. It is not routed, so routed clock slew,
 RC correlation and stage margins on it are not measured.
+
+Clock slew on the global routes (grtslew)
+-----------------------------------------
+
+Every tree pin at SS on the global routes, laid again from scratch with clock nets on M4 to M7:
+``route_r10``'s tree (``route_r9``'s) has 33 of 18,985 pins over 60 ps, led by the 18 SRAM gate
+outputs (73.6 to 75.1 ps); ``grt_r14``'s tree has 15 of 19,199, none of them SRAM gates, led by a
+register clock pin at 69.0 ps (``planar_unit.engine.stage_two.top_stage[2][3]``) and leaf-buffer
+inputs on the ungated nets ``clock_free_1`` and ``clock_free_3`` at 60 to 69 ps. Routed slew has
+read up to 1.4 times the global-route estimate on this block, so the tree is not yet within the
+60 ps limit; the leaf nets that the new tree left slower were not examined in this session.

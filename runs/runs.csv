@@ -63,3 +63,4 @@ grt_r13,3604e27 (uncommitted global_route.tcl: useful skew after repair),global_
 grt_r13a_r13m_r13c_r14,be0421f (useful_skew.tcl variants),global_route,,,,,,,,"the same stop in four more trials: with clock nets on M4 to M7 and on M2 to M7, with the last load kept on its leaf buffer, with pins moved by network edits, and on cts_r14's tree (round 1: 20 leads); every failing round held leads only, while route_r10's second round (3 lags, 14 leads) had passed"
 lead2,be0421f (trial scripts),global_route,,,,,,,,"cts_r13's tree, one forced round of leads only (38 leads) and then repair_design: stops on EST-0104 as the flow did (lead2_A), also after routing every net again (lead2_C), and passes with the parasitics estimated from placement and then from the global routes (lead2_D), which 2ca8ec3 does after every round"
 grt_r14,2ca8ec3,global_route,-34.8,-414.2,10.8,0,,17152.7,130067,"cts_r14's tree with every script of 2ca8ec3 (M4 to M7 clock layers, useful skew before and after the first repair, estimates after each round): 104 and 20 moves before repair, -34.8 ps (TNS -388 ps) after it, 9 and 4 moves after it; end -34.8 ps, TNS -414 ps (route_r10 -64.5 and -912); worst candidates.entry_fits -34.8 and entry_bi -25.7 ps, recon port_data -23.1 ps, planar_unit.engine.stage_two.sum_stage[0][6] -15.1 ps; SLVT 17.4%; FF hold +2.8 ps on the routes before their hold repair and +10.8 ps after it (margin 15 ps); shift crossings +11.2 -> +15.1 ps; placement, tree and global route at 4 threads except this stage (8 threads, 69 min beside CI); not routed"
+grtslew,2ca8ec3 (trial script),global_route,,,,,,,,"clock slew at SS on every tree pin, global routes laid again from scratch with clock nets on M4 to M7 and the RC of 41a4c9c: route_r10's tree (route_r9's) 33 of 18,985 pins over 60 ps, led by the 18 SRAM gate outputs at 73.6 to 75.1 ps; grt_r14's tree 15 of 19,199 over 60 ps, no SRAM gate among them, led by a register clock pin at 69.0 ps (planar_unit.engine.stage_two.top_stage[2][3]) and leaf-buffer inputs on clock_free_1 and clock_free_3 at 60 to 69 ps"
