@@ -134,7 +134,9 @@ Open (each with its figures in `signoff/pending`):
   (`sram_branch_47/A`, 104.9 ps) and the SRAM gates' outputs (74.2 ps). The
   causes are fixed in be0421f (a BUFx8 between each SRAM gate and its SRAM,
   the driver's pin in the slew repair, no clock line segment over 82.5 um,
-  clock nets on M4 to M7), not yet measured routed; the tree's register
+  clock nets on M4 to M7), not yet measured routed: on the global routes
+  15 tree pins read over 60 ps at SS on the new tree (33 on `route_r9`'s,
+  led by the SRAM gates), now led by leaf nets at 60 to 69 ps; the tree's register
   skew is 48.8 ps at SS in trial `cts_r14` against the stage's 40 ps target,
   and the repair still reads 59.3 ps on 18 builder nets against its 42 ps
   estimate limit
