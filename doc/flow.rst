@@ -231,7 +231,10 @@ repair and 102.6 ps after it. The stage therefore runs up to two more rounds on 
 routes, each routed, and repairs setup a second time. On ``route_r10``'s repaired routes (trial
 ``skew2``) that went from -57.3 ps (total -1,469 ps) to -39.0 ps (total -188 ps), with FF hold at
 -36.2 ps for the hold repair that follows. A lead leaves the last load of a leaf buffer where it
-is, so that no buffer is left without loads.
+is, so that no buffer is left without loads. After each round the parasitics are estimated from
+placement and then from the global routes: estimated from the routes alone, a round of leads only
+stopped the next repair on EST-0104 (``runs/route_r10.rst``). With these rounds and the tree of
+be0421f, trial ``grt_r14`` ended its global route at -34.8 ps (total -414 ps).
 
 Stage margins
 -------------
