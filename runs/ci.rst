@@ -167,3 +167,9 @@ same 15 cores; ``make ci`` runs neither the tree nor the global route, so its ch
    PASS  placement    2 of 2 items passed, 29 s
    PASS  sdc          23 of 23 items passed, 180 s
    real	31m58.323s
+
+Records after 2ca8ec3
+---------------------
+
+``.ci/run`` on a clean clone of 9406f79 (records, README and pending rows after 2ca8ec3) with an
+empty ``HOME`` passed in 26 min 1 s, alone on the machine.
