@@ -81,14 +81,15 @@ ci:
 
 # Sign-off: the flow to the GDS, then the signoff command in both modes at every corner beside the
 # hand-off views, the four-state run and the own scripts, and the stage margins against the
-# signed-off slack last. Every part runs even when one before it fails.
+# signed-off slack last. Every part runs even when one before it fails. The signoff run writes its
+# figures to runs/signoff.csv (--record).
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT = $(BUILD)/signoff/bouzouki
 
 signoff: finish
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/run.log 2>&1 & \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT) > $(BUILD)/signoff/run.log 2>&1 & \
 	run=$$!; \
 	$(MAKE) -k views xcheck check-floorplan $(filter-out check-stage-margins,$(SIGNOFF_SCRIPTS)) || status=1; \
 	wait $$run || status=1; \
