@@ -16,6 +16,15 @@ ECO repair off, not signed off), drawn from its GDS by
 vertical supply straps) inside the die outline. `runs/place.png` shows the
 placed block with its four macro columns.
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `release-1.0`, at which one `make signoff`
+from a clean checkout (run `route_r12`) builds the block from the RTL to its
+GDS, views and sign-off verdict; `signoff run signoff/bouzouki.toml
+--release` is then run on that block and its verdict recorded. The commits
+after the tag touch only records (`runs/`, this README and the pending rows).
+Until those records land, the figures below are those of the runs they name.
+
 ## Targets and results
 
 The block is **not signed off**. The last whole sign-off run is `signoff run
