@@ -198,6 +198,14 @@ the layers moved by under 4%, the vias by up to 4%, and the clock nets' capacita
 0.155 fF/um, which the fit of ``route_r6`` had left 11.1% under extraction). A new block should run
 ``check-rc`` on its first routed database before trusting the stage margins.
 
+``flow/scripts/correlation_rst.py`` writes ``runs/correlation.rst`` from the
+record of ``check-rc`` (``build/checks/rc/record.txt``) and the log that holds
+the report of ``check-stage-margins``; it fails on a line it does not
+understand or a missing section::
+
+   python3 flow/scripts/correlation_rst.py --run RUN --commit COMMIT \
+       --record build/checks/rc/record.txt --margins-log LOG --output runs/correlation.rst
+
 Threshold voltage, port buffers and useful skew
 -----------------------------------------------
 
