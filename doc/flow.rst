@@ -101,7 +101,11 @@ the technology set-up and holds the few procedures that several stages use
 (constraints that stop on any warning, layer settings, pin sides, timing
 summaries). Each stage ends with its own checks and stops with ``ERROR:``
 and a reason when one fails, such as an unclean ``check_setup``, an illegal
-placement or a supply pin off the grid.
+placement or a supply pin off the grid. Every stage checks that each supply
+pin is on its net; the check that both nets are connected in metal
+(``check_power_grid``, about three minutes a net) runs at the end of the
+place stage, the first with the cells on the rails, and at finish, since the
+stages between add only legally placed cells and signal wires.
 
 The main make variables are these, with their defaults in ``Makefile`` and
 ``flow/*.mk``:

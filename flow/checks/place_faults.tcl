@@ -55,5 +55,5 @@ switch $fault {
 read_constraints flow
 check_constraints
 check_macros
-check_supply
+check_supply 1
 puts "fault $fault: every check passed"

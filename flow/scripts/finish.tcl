@@ -14,7 +14,7 @@ foreach cell $fill_cells {
 filler_placement $fill_masters
 global_connect
 check_legal "finish"
-check_supply
+check_supply 1
 
 save_checkpoint 6_final
 write_def $pnr_dir/6_final.def

@@ -121,10 +121,7 @@ if {$crossing > 0} {
 }
 puts "pdn: [expr {[llength $m7_shapes] / 2}] M7 supply shapes, all on free tracks"
 
-foreach net {VDD VSS} {
-  if {![check_power_grid -net $net -error_file $pnr_dir/2_pdn_$net.rpt]} {
-    fail "pdn: $net is not connected, see 2_pdn_$net.rpt"
-  }
-}
+# The grid's connection in metal is checked with the cells on it at the end of the place stage
+# (check_supply 1), which covers the straps, the rails and the macros' pins.
 
 save_checkpoint 2_pdn

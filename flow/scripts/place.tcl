@@ -62,7 +62,7 @@ check_legal "place"
 # Checks before the checkpoint
 check_constraints
 check_macros
-check_supply
+check_supply 1
 
 save_checkpoint 3_place
 

@@ -189,8 +189,12 @@ proc check_macros {} {
   }
 }
 
-# Every supply pin on its net, and both nets connected in metal
-proc check_supply {} {
+# Every supply pin on its net and, with grid 1, both nets connected in metal. The metal check
+# (check_power_grid, about three minutes a net on this block) runs where the grid or the cells on it
+# can change: at placement, which first puts the cells on the rails, and at finish. The stages in
+# between add only legally placed cells, which sit on the rails, and signal wires, so they check
+# the pins alone.
+proc check_supply {{grid 0}} {
   global_connect
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
@@ -204,6 +208,9 @@ proc check_supply {} {
         fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
       }
     }
+  }
+  if {!$grid} {
+    return
   }
   foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net -error_file $::pnr_dir/power_grid_$net.rpt} connected] || !$connected} {
