@@ -180,3 +180,30 @@ Cone pull, last trim, ECO bound and clock net split
 ``.ci/run`` on a clean clone of e9a82fa (65e2799 and 50c6082 with their records) with an empty
 ``HOME`` passed in 34 min 42 s, beside a global route at 4 threads (trial ``grt_r18``). The FAIL
 lines in its log are the failing cases that the bad-case targets expect.
+
+Grid check at placement and finish only
+---------------------------------------
+
+``.ci/run`` on a clean clone of d1c1a76 (the metal check of the supply grid, ``check_power_grid``,
+no longer run in the pdn stage nor again in the tree, global-route and ECO stages) with an empty
+``HOME`` passed in 22 min 57 s, beside the global placement and place stages of run ``route_r12``. The run
+before it, on cbfbe12 beside the same run's synthesis, pdn and global placement, passed in 31 min 30
+s, of which the pdn stage took 5 min 2 s, nearly all of it the two nets' metal check, which the
+place stage repeats with the cells on the rails. The pdn stage now takes 8 s. The timeline of the
+run on cbfbe12 (from time stamps on each line of its log):
+
+.. code-block:: text
+
+   11:20:25  start; bench, coverage, mutants and the generator equivalence start beside
+   11:21:17  synthesis            5 min 37 s
+   11:26:54  floorplan                   37 s
+   11:27:31  pdn                  5 min  2 s   (metal check of VDD and VSS)
+   11:32:33  global placement     3 min 47 s
+   11:36:20  place               11 min 41 s   (repair 2 min 42 s, metal check 6 min 16 s)
+   11:48:01  floorplan check             39 s
+   11:48:40  early sign-off and the failing floorplan case, 3 min 13 s
+   11:51:53  end
+
+``make check-place-bad`` on the placed block of the same clone (not part of ``make ci``) still
+stops the place stage on each of its four faults, the supply fault (188 vias removed over
+``planar_unit.corner_map.macro``) included.
