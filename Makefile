@@ -15,6 +15,10 @@ RTL_FILES = $(shell python3 -c "import json;print(' '.join(json.load(open('desig
 STAMP_DIR = $(BUILD)/stamps
 stamp = $(STAMP_DIR)/$(1).sum
 
+# A stage that fails or is stopped leaves no target behind, so that the next make runs it again
+# (a stage writes its checkpoint before its last checks).
+.DELETE_ON_ERROR:
+
 define stamp_rule
 $(STAMP_DIR)/$(1).sum: FORCE
 	@mkdir -p $$(@D)

@@ -160,7 +160,9 @@ check_supply
 save_checkpoint 5_1_grt
 write_guides $pnr_dir/5_1_grt.guide
 
-estimate_parasitics -global_routing
+# Both estimates, as after each edit above: with the global routes' estimate alone here, the shift
+# mode's hold repair below stopped on EST-0104 (first clean make signoff of e4b6ec0, run route_r12).
+estimate_skew_round
 report_timing_summary $pnr_dir/5_1_grt
 report_cells
 
@@ -176,7 +178,7 @@ if {![info exists ::env(PNR_GRT_REPAIR)] || $::env(PNR_GRT_REPAIR) ne "0"} {
     check_legal "global route shift hold repair"
     save_checkpoint 5_1_grt
     write_guides $pnr_dir/5_1_grt.guide
-    estimate_parasitics -global_routing
+    estimate_skew_round
     puts [format "global route: shift mode crossings after repair: hold %.1f ps at FF" [worst_slack -corner ff -min]]
   }
 }

@@ -19,11 +19,14 @@ placed block with its four macro columns.
 ## Release 1.0
 
 Release 1.0 is the commit tagged `release-1.0`, at which one `make signoff`
-from a clean checkout (run `route_r12`) builds the block from the RTL to its
+from a clean checkout (run `route_r13`) builds the block from the RTL to its
 GDS, views and sign-off verdict; `signoff run signoff/bouzouki.toml
 --release` is then run on that block and its verdict recorded. The commits
 after the tag touch only records (`runs/`, this README and the pending rows).
 Until those records land, the figures below are those of the runs they name.
+The first clean `make signoff` (run `route_r12`, on e4b6ec0) stopped in the
+global-route stage on EST-0104 after 3 h 45 min; the tagged commit mends that
+stop.
 
 ## Targets and results
 
