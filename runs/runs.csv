@@ -74,3 +74,7 @@ cts_r18a,uncommitted (clock net split at the far loads),cts,,,,,,,,"route_r9's p
 cts_r18b,uncommitted (clock net split beside the driver),cts,,,,,,,,"split copies beside their driver: splits climbed the tree to the clock port, whose net read 136.3 ps; stopped"
 cts_r18,uncommitted (clock net split; committed form 50c6082),cts,-45.8,-993.7,15.0,,,16959.7,129010,"route_r9's placement (r14's) at 4 threads, beside other runs: 9 and then 1 net split (none climbing to the port), slew repair ending at 59.3 ps with 15 nets over their estimate limit (cts_r14: 18); register skew 43.0 ps at SS (cts_r14 48.8), port registers within 15.5 ps, SRAM input hold 20.1 ps at FF; setup -45.8 ps against cts_r14's -51.2 ps; its global route with 65e2799's scripts was still running at this record"
 grt_r18,65e2799 (with 50c6082's tree),global_route,,,,,,,,"cts_r18's tree at 4 threads beside CI, partial: useful skew 72 and 16 moves before repair, first repair -25.0 ps (TNS -1,268.6 ps; grt_r14 -34.8 and -387.5), cone pull found no detoured register among the worst 40; the stage was still running at this record"
+route_r12_place,e4b6ec0,placement,-9.4,-9.4,,,,,,"first clean make signoff, fresh clone, 8 threads: synthesis 109,189 cells (6 min with the technology set-up), pdn 5 min 20 s (metal check of both nets), global placement 28 min beside CI, placement 15 min 48 s"
+route_r12_cts,e4b6ec0,cts,-69.8,-1065.9,15.5,,,,,"1 h 12 min 35 s beside CI and trial cts_r19: 45 nets over their estimate limit before the slew repair, 18 split, worst 98.8 ps after it (split net; cts_r18 on route_r9's placement 59.3); register skew 83.0 ps at SS (cts_r18 43.0), port registers within 51.0 ps; SRAM input hold 13.6 ps at FF with 2 SRAMs missing their limit; shift hold 15.5 ps"
+cts_r19,e4b6ec0 (clock net split off in a copy),cts,-74.4,-1025.2,15.0,,,,,"route_r12's placement, 8 threads: no split; worst tree net 100.2 ps (builder net of candidates.skid_clock's gated tree, BUFx12f), register skew 71.7 ps, port registers within 42.2 ps; setup 4.6 ps worse than with the split"
+route_r12_grt,e4b6ec0,global_route,-13.6,-24.6,15.0,,,17064.7,129561,"1 h 36 min, stopped on EST-0104 in the shift-mode hold repair (shift crossings 14.1 ps at FF, margin 15) after the checkpoint; -148.9 ps (TNS -4,532.5) before repair, -31.4 after the first repair, cone pull on entry_fits/entry_bi taken back (group -34.0 -> +11.6, block -50.9), -17.4 after useful skew, -13.6 after the last trim; SLVT 17.1%; no routed block, no verdict (runs/route_r12.rst)"

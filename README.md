@@ -132,8 +132,10 @@ Closed:
   now reads within 2.6 ps of its signed-off slack, which is a fit to that
   run and not yet a test on a new one
 - `make ci` in 18 min 7 s on a clean clone of 41a4c9c, in 32 min on
-  2ca8ec3 beside a global route at 8 threads, and in 34 min 42 s on e9a82fa
-  beside one at 4 threads (`runs/ci.rst`)
+  2ca8ec3 beside a global route at 8 threads, in 34 min 42 s on e9a82fa
+  beside one at 4 threads, and in 22 min 57 s on d1c1a76 (31 min 30 s on
+  cbfbe12 under the same load) once the supply grid's metal check ran at
+  placement and finish only (`runs/ci.rst`)
 
 Open (each with its figures in `signoff/pending`):
 
@@ -169,12 +171,18 @@ Open (each with its figures in `signoff/pending`):
   on a new routed block with the check: `route_r11` ran its stages in
   another copy. The stage margins pass on `route_r9` only because they were
   fitted to it
-- `make signoff` from a clean checkout takes about 6 h 30 min (synthesis and
-  global placement 30 min, placement 16, tree 50, global route 53 to 70,
-  detailed route 2 h 22 min at 8 threads and up to 43.8 GB, ECO and fill
-  about 15, the sign-off run 54 minutes at 8 jobs), over the six hours
-  asked for, plus up to 75 minutes whenever the ECO must route; no clean run
-  has been made with the flow of be0421f and later
+- `make signoff` from a clean checkout does not yet reach its verdict within
+  the six hours asked for. The first clean run of the present flow
+  (`route_r12`, e4b6ec0, `runs/route_r12.rst`) took 3 h 45 min to the global
+  route (synthesis 6 min, pdn 5, global placement 28, placement 16, tree
+  1 h 13 min, global route 1 h 36 min, partly beside CI and a trial) and
+  stopped there on EST-0104 in the shift-mode hold repair, mended in
+  c65d51f. At `route_r9`'s times for the rest (detailed route 2 h 22 min at
+  8 threads and up to 43.8 GB, ECO and fill about 15 min, up to 75 more when
+  the ECO routes, sign-off run 54 min at 8 jobs) it would have taken about
+  7 h 50 min; d1c1a76 takes about 25 minutes of repeated grid checks out.
+  The global route of `route_r12` is the best of the block so far: -13.6 ps
+  at SS (total -24.6 ps) against `grt_r14`'s -34.8 ps, not yet routed
 
 ## Building
 
