@@ -601,7 +601,11 @@ Each bay is cut in halves across its longer side until a part holds at most 1,80
 pins, which gives 12 tap regions (4 west, 8 east). A clock gate whose registers fall into several
 regions gets a copy in each, placed at the centre of its registers, so that every gate sits on
 the same side of the wall as its registers and hangs below their tap. A group of fewer than 24
-registers joins the gate's largest group in the same bay. The largest group keeps the original
+registers joins the gate's largest group in the same bay. A group that spans more than 60 um in one
+region and holds at least 48 registers is cut in halves across its longer side until each part
+spans at most 60 um or holds fewer than 48, and each part gets a copy of its own, since the builder's
+upper nets across a longer group are set by their wire (100 ps with a BUFx12f over 157 um in run
+route_r12). The largest group keeps the original
 instance, and a copy is named after it with the suffix ``_copy_N`` (its clock net likewise). A copy
 has the same ENA, SE and CLK inputs as the original.
 

@@ -172,6 +172,39 @@ foreach region $regions {
   incr region_index
 }
 
+# A gate's group in one region is cut in halves across its longer side while it spans more than
+# gate_span um and holds at least two gate_cluster registers, so that each copy drives a compact
+# cluster. On route_r12's placement (trial cts_r21) this took the worst tree net after the slew
+# repair from 98.8 to 58.7 ps, the register skew from 83.0 to 54.0 ps and the port registers from
+# within 51.0 to within 32.5 ps of the mean: one gated group of candidates.skid_clock spanned 157 um
+# of a tap region, and the builder's upper nets across it were 100 ps slow with their buffer at its
+# largest size.
+set gate_span 60.0
+proc cut_span {members} {
+  set xs [lmap sink $members {lindex $sink 0}]
+  set ys [lmap sink $members {lindex $sink 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($dx, $dy) <= $::gate_span || [llength $members] < 2 * $::gate_cluster} {
+    return [list $members]
+  }
+  set sorted [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cut_span [lrange $sorted 0 $half-1]] [cut_span [lrange $sorted $half end]]]
+}
+set cut_groups [dict create]
+set span_cuts 0
+dict for {key members} $gate_groups {
+  set part 0
+  foreach piece [cut_span $members] {
+    dict set cut_groups [concat $key $part] $piece
+    incr part
+  }
+  incr span_cuts [expr {$part - 1}]
+}
+set gate_groups $cut_groups
+puts "cts: $span_cuts gate groups cut for their span"
+
 proc group_size {groups key} {
   return [llength [dict get $groups $key]]
 }
