@@ -131,7 +131,10 @@ stopped on EST-0104. Before it, the stage had estimated the parasitics from the 
 alone, after the trim's edits had been made on placement estimates; the same sequence stopped
 trials ``grt_r13`` to ``grt_r16`` at other repairs, and estimating from placement and then from the
 global routes (``estimate_skew_round``) cleared it there. c65d51f does the same before the shift
-repair and after it. Trial ``grt_r20`` runs the fixed stage on this run's tree.
+repair and after it. Trial ``grt_r20`` ran the stage of c65d51f on this run's tree at 8 threads
+(59 min 32 s, beside the next run's placement and tree): every figure up to the stop was the same
+to the tenth of a picosecond, the shift repair then ran and took the crossings from 14.1 to 15.1 ps
+at FF, and the stage ended normally.
 
 Since the stage had written ``5_1_grt.odb`` before it stopped and make leaves a failed recipe's
 target in place, a second ``make signoff`` in the same folder would have routed the block without

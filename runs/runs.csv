@@ -78,3 +78,5 @@ route_r12_place,e4b6ec0,placement,-9.4,-9.4,,,,,,"first clean make signoff, fres
 route_r12_cts,e4b6ec0,cts,-69.8,-1065.9,15.5,,,,,"1 h 12 min 35 s beside CI and trial cts_r19: 45 nets over their estimate limit before the slew repair, 18 split, worst 98.8 ps after it (split net; cts_r18 on route_r9's placement 59.3); register skew 83.0 ps at SS (cts_r18 43.0), port registers within 51.0 ps; SRAM input hold 13.6 ps at FF with 2 SRAMs missing their limit; shift hold 15.5 ps"
 cts_r19,e4b6ec0 (clock net split off in a copy),cts,-74.4,-1025.2,15.0,,,,,"route_r12's placement, 8 threads: no split; worst tree net 100.2 ps (builder net of candidates.skid_clock's gated tree, BUFx12f), register skew 71.7 ps, port registers within 42.2 ps; setup 4.6 ps worse than with the split"
 route_r12_grt,e4b6ec0,global_route,-13.6,-24.6,15.0,,,17064.7,129561,"1 h 36 min, stopped on EST-0104 in the shift-mode hold repair (shift crossings 14.1 ps at FF, margin 15) after the checkpoint; -148.9 ps (TNS -4,532.5) before repair, -31.4 after the first repair, cone pull on entry_fits/entry_bi taken back (group -34.0 -> +11.6, block -50.9), -17.4 after useful skew, -13.6 after the last trim; SLVT 17.1%; no routed block, no verdict (runs/route_r12.rst)"
+grt_r20,c65d51f,global_route,-13.6,-24.6,15.1,,,17064.7,129561,"route_r12's tree with the shift-repair fix, 8 threads, 59 min 32 s: the same figures as route_r12 up to its stop, then the shift-mode crossings repaired from 14.1 to 15.1 ps at FF and the stage ended normally"
+cts_r21,3071b73 (uncommitted at the time),cts,,,,,,,,"route_r12's placement, 8 threads: a gate's group spanning more than 60 um cut in halves (7 cuts, 53 gate copies instead of 46); slew repair worst 58.7 ps (route_r12 98.8), 8 nets over their estimate limit (11), register skew 54.0 ps (83.0), port registers within 32.5 ps (51.0); stopped after the tree was built, since run route_r13 builds the same tree"
