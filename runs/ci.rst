@@ -207,3 +207,11 @@ run on cbfbe12 (from time stamps on each line of its log):
 ``make check-place-bad`` on the placed block of the same clone (not part of ``make ci``) still
 stops the place stage on each of its four faults, the supply fault (188 vias removed over
 ``planar_unit.corner_map.macro``) included.
+
+Delete on error, shift-repair fix and gate groups cut for their span
+--------------------------------------------------------------------
+
+``.ci/run`` on a clean clone of 3071b73 (``.DELETE_ON_ERROR``, both estimates before the shift-mode
+hold repair of the global route, gate groups cut for their span in the tree stage; ``make ci`` runs
+none of those stages) with an empty ``HOME`` passed in 15 min 58 s, beside the tree stage of run
+``route_r13``.
