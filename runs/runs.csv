@@ -80,3 +80,6 @@ cts_r19,e4b6ec0 (clock net split off in a copy),cts,-74.4,-1025.2,15.0,,,,,"rout
 route_r12_grt,e4b6ec0,global_route,-13.6,-24.6,15.0,,,17064.7,129561,"1 h 36 min, stopped on EST-0104 in the shift-mode hold repair (shift crossings 14.1 ps at FF, margin 15) after the checkpoint; -148.9 ps (TNS -4,532.5) before repair, -31.4 after the first repair, cone pull on entry_fits/entry_bi taken back (group -34.0 -> +11.6, block -50.9), -17.4 after useful skew, -13.6 after the last trim; SLVT 17.1%; no routed block, no verdict (runs/route_r12.rst)"
 grt_r20,c65d51f,global_route,-13.6,-24.6,15.1,,,17064.7,129561,"route_r12's tree with the shift-repair fix, 8 threads, 59 min 32 s: the same figures as route_r12 up to its stop, then the shift-mode crossings repaired from 14.1 to 15.1 ps at FF and the stage ended normally"
 cts_r21,3071b73 (uncommitted at the time),cts,,,,,,,,"route_r12's placement, 8 threads: a gate's group spanning more than 60 um cut in halves (7 cuts, 53 gate copies instead of 46); slew repair worst 58.7 ps (route_r12 98.8), 8 nets over their estimate limit (11), register skew 54.0 ps (83.0), port registers within 32.5 ps (51.0); stopped after the tree was built, since run route_r13 builds the same tree"
+route_r13_place,c65d51f,placement,-9.4,-9.4,,,,,,"make signoff of release 1.0 in a fresh clone of c65d51f, 8 threads: synthesis 4 min, floorplan and pdn 31 s, global placement 20 min 34 s, placement 12 min 38 s; the same figures as route_r12"
+route_r13_cts,3071b73,cts,-69.7,-1122.1,15.2,,,,,"clone moved to 3071b73 four minutes into the tree stage (tree script only; earlier stages kept by their stamps), tree stage 37 min 8 s: 7 gate groups cut for their span, 53 gate copies; slew repair worst 58.7 ps (route_r12 98.8), register skew 54.0 ps (83.0), port registers within 32.5 ps (51.0); 2 SRAMs miss the lead limit at FF (input hold 13.6 and 14.4 ps)"
+route_r13_grt,3071b73,global_route,-18.7,-65.4,15.0,,,17068.5,129600,"51 min 58 s, ended normally: -147.3 ps (TNS -4,921.6) before repair, -31.8 after the first repair, cone pull taken back (entry_fits group -35.2 -> +10.7, block -46.7), -18.6 after useful skew, -18.7 after the trims and the second hold repair; shift crossings 14.7 -> 15.1 ps at FF; SLVT 17.0%; detailed route started 17:22:15 (runs/route_r13.rst)"
