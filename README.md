@@ -28,6 +28,17 @@ The first clean `make signoff` (run `route_r12`, on e4b6ec0) stopped in the
 global-route stage on EST-0104 after 3 h 45 min; the tagged commit mends that
 stop.
 
+Run `route_r13` (`runs/route_r13.rst`) is that `make signoff`. It started in
+a fresh clone of c65d51f; four minutes into its tree stage the clone was
+moved to the tagged 3071b73, which changes the tree script only, and make
+kept the earlier stages by their unchanged content stamps. Its first sitting
+ended the tree (register skew 54.0 ps at SS, worst tree net 58.7 ps) and the
+global route (-18.7 ps at SS, total -65.4 ps, hold 15.0 ps at FF) in 2 h 7 min
+of stage time and started the detailed route, which the sitting's end stops.
+The run goes on from the global route's checkpoint with `make signoff` in the
+same clone; until then it has no routed block, no verdict and no release
+figures.
+
 ## Targets and results
 
 The block is **not signed off**. The last whole sign-off run is `signoff run
@@ -52,14 +63,14 @@ they are newer than `route_r9`'s.
 | target | limit | measured | run |
 |---|---|---|---|
 | worst setup slack at SS, placed | -45 ps or better | +7.5 ps with 18.0% SLVT (`route_r8` +6.0 ps) | `route_r9` (9d51bbc) |
-| worst setup slack at SS, after the clock tree | 0 | **-57.6 ps** (total -590 ps; `route_r8` -62.2 and -18,589) | `route_r9` (9d51bbc) |
-| worst setup slack at SS, after global-route repair | 0 | **-64.5 ps** (total -888 ps; `route_r8` -64.7 and -28,802); `route_r10` with useful skew before repair -64.5 ps (total -912 ps); trial `grt_r14` with every change of 2ca8ec3 **-34.8 ps** (total -414 ps); trial `grt_r16` with the last delay-cell trim -34.8 ps (total -118.5 ps) | `route_r9` (1d10aea); `route_r10` (5dadd3c); `grt_r14` (2ca8ec3); `grt_r16` (the trim of 65e2799) |
+| worst setup slack at SS, after the clock tree | 0 | **-57.6 ps** (total -590 ps; `route_r8` -62.2 and -18,589); `route_r13` **-69.7 ps** (total -1,122 ps) | `route_r9` (9d51bbc); `route_r13` (3071b73) |
+| worst setup slack at SS, after global-route repair | 0 | **-64.5 ps** (total -888 ps; `route_r8` -64.7 and -28,802); `route_r10` with useful skew before repair -64.5 ps (total -912 ps); trial `grt_r14` with every change of 2ca8ec3 **-34.8 ps** (total -414 ps); trial `grt_r16` with the last delay-cell trim -34.8 ps (total -118.5 ps); `route_r12` -13.6 ps (total -24.6 ps, stopped after it); `route_r13` **-18.7 ps** (total -65.4 ps) | `route_r9` (1d10aea); `route_r10` (5dadd3c); `grt_r14` (2ca8ec3); `grt_r16` (the trim of 65e2799); `route_r12` (e4b6ec0); `route_r13` (3071b73) |
 | worst setup slack at SS, routed (sign-off) | 0 | **-61.0 ps** (44 of 31,657 endpoints, total -0.707 ns, the planar engine first), ECO repair off; `route_r9` -65.3 ps on 84, input paths first | `route_r11` |
 | worst setup slack at SS, routed, the flow's extraction (ECO stage) | 0 | **-63.8 ps** (total -794.8 ps); hold +23.2, +15.5 and +2.3 ps at SS, TT and FF (`route_r9`: -67.0 ps, total -1,253 ps) | `route_r11` |
 | worst output setup slack at SS (sign-off) | 0 | **-5.4 ps** at `final_data[15]` (1 of 254 outputs) | `route_r9` |
 | worst hold slack (sign-off, func and shift) | 0 | pass: +3.5 ps (`route_r9` +7.3 ps at FF shift) | `route_r11` |
 | hold and removal in shift (sign-off) | 0 | pass at every corner | `route_r9` |
-| register clock skew at SS, clock tree | 40 ps | **46.3 ps** (`route_r8` 39.2 ps) | `route_r9` (clock tree) |
+| register clock skew at SS, clock tree | 40 ps | **46.3 ps** (`route_r8` 39.2 ps); **54.0 ps** on `route_r13`'s placement (83.0 ps on the same placement before the gate groups were cut for their span, `route_r12`) | `route_r9` (clock tree); `route_r13` (clock tree) |
 | port registers from their mean clock arrival (sign-off) | 45.45 ps | 26.7 ps (81.8 ps in `route_r6`) | `route_r9` |
 | clock-pin slew at TT (sign-off) | 60 ps | **67.0 ps** on 4 of 14,129 register clock pins (`route_r9` 45.2 ps) | `route_r11` |
 | clock slew on every tree pin, every corner (own check) | 60 ps | **72.2 ps** at SS on `clock_trunk_1/A`; 16 of 19,201 pins over at SS, 10 at TT and FF (`route_r9` 48 at SS, worst 104.9 ps) | `route_r11` |
@@ -133,9 +144,10 @@ Closed:
   run and not yet a test on a new one
 - `make ci` in 18 min 7 s on a clean clone of 41a4c9c, in 32 min on
   2ca8ec3 beside a global route at 8 threads, in 34 min 42 s on e9a82fa
-  beside one at 4 threads, and in 22 min 57 s on d1c1a76 (31 min 30 s on
+  beside one at 4 threads, in 22 min 57 s on d1c1a76 (31 min 30 s on
   cbfbe12 under the same load) once the supply grid's metal check ran at
-  placement and finish only (`runs/ci.rst`)
+  placement and finish only, and in 15 min 58 s on 3071b73 beside a tree
+  stage (`runs/ci.rst`)
 
 Open (each with its figures in `signoff/pending`):
 
@@ -154,7 +166,10 @@ Open (each with its figures in `signoff/pending`):
   `route_r11` (limit 60, `route_r9` 45.2 ps), all below one builder net of
   nine registers and eleven leaf buffers whose wire sets the slew; the tree
   stage now splits nets that stay over their limit with their buffer at its
-  largest size (50c6082; trial `cts_r18`: 15 nets over the tree stage's estimate limit instead of 18), not yet routed
+  largest size (50c6082; trial `cts_r18`: 15 nets over the tree stage's estimate limit instead of 18)
+  and cuts a gate's register group that spans more than 60 um (3071b73; on
+  `route_r13`'s placement the worst tree net after the slew repair fell from
+  98.8 to 58.7 ps and the skew from 83.0 to 54.0 ps), not yet routed
 - data-pin slew: 3 pins over 320 ps at SS on `route_r11` (8 on `route_r9`);
   the ECO's repair would mend them but needs its router, which visits the
   whole block on every pass and now has a 75-minute bound
@@ -171,18 +186,22 @@ Open (each with its figures in `signoff/pending`):
   on a new routed block with the check: `route_r11` ran its stages in
   another copy. The stage margins pass on `route_r9` only because they were
   fitted to it
-- `make signoff` from a clean checkout does not yet reach its verdict within
-  the six hours asked for. The first clean run of the present flow
-  (`route_r12`, e4b6ec0, `runs/route_r12.rst`) took 3 h 45 min to the global
-  route (synthesis 6 min, pdn 5, global placement 28, placement 16, tree
-  1 h 13 min, global route 1 h 36 min, partly beside CI and a trial) and
-  stopped there on EST-0104 in the shift-mode hold repair, mended in
-  c65d51f. At `route_r9`'s times for the rest (detailed route 2 h 22 min at
-  8 threads and up to 43.8 GB, ECO and fill about 15 min, up to 75 more when
-  the ECO routes, sign-off run 54 min at 8 jobs) it would have taken about
-  7 h 50 min; d1c1a76 takes about 25 minutes of repeated grid checks out.
-  The global route of `route_r12` is the best of the block so far: -13.6 ps
-  at SS (total -24.6 ps) against `grt_r14`'s -34.8 ps, not yet routed
+- `make signoff` from a clean checkout has not yet reached its verdict
+  within one session. The first clean run of the present flow (`route_r12`,
+  e4b6ec0, `runs/route_r12.rst`) took 3 h 45 min to the global route, partly
+  beside CI and trials, and stopped there on EST-0104 in the shift-mode hold
+  repair, mended in c65d51f. Run `route_r13` took 2 h 7 min of stage time to
+  the end of the global route (synthesis 4 min, global placement 21,
+  placement 13, tree 37, global route 52; d1c1a76 took the repeated grid
+  checks out); at `route_r9`'s times for the rest (detailed route 2 h 22 min
+  at 8 threads and up to 43.8 GB, ECO and fill about 25 min, sign-off run 54
+  min at 8 jobs) a whole run takes about 6 h, plus up to 75 minutes when the
+  ECO routes
+- the routed figures of the present flow: `route_r12`'s and `route_r13`'s
+  global routes (-13.6 and -18.7 ps) are the best of the block so far, but
+  `route_r11` lost 29.0 ps between its global route and its routed block to
+  the earlier routed clock arrivals, and no block of the present tree has
+  been routed yet
 
 ## Building
 
