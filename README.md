@@ -18,7 +18,7 @@ placed block with its four macro columns.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`, at which one `make signoff`
+Release 1.0 is commit 3071b73 (tagged `release-1.0`), at which one `make signoff`
 from a clean checkout (run `route_r13`) builds the block from the RTL to its
 GDS, views and sign-off verdict; `signoff run signoff/bouzouki.toml
 --release` is then run on that block and its verdict recorded. The commits
