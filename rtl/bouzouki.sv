@@ -203,7 +203,7 @@ module bouzouki #(
     .cand_amvp_bits  (cand_amvp_bits),
     .ref_ready       (ref_ready),
     .bits_ready      (bits_ready),
-    .dec_done        (dec_done),
+    .dec_held        (unit_dec_valid),
     .em_done         (em_done),
     .pos_valid       (pos_valid),
     .pos_cand        (pos_cand),

@@ -44,7 +44,7 @@ module candidate_store #(
 
   input  logic         ref_ready,
   input  logic         bits_ready,
-  input  logic         dec_done,
+  input  logic         dec_held,
   input  logic         em_done,
 
   output logic         pos_valid,
@@ -120,7 +120,6 @@ module candidate_store #(
   logic        remaining_two;
   logic        ref_seen;
   logic        bits_seen;
-  logic        dec_seen;
   logic        em_seen;
   logic        current_finish;
   logic        current_open;
@@ -178,6 +177,8 @@ module candidate_store #(
   logic        skid_load;
   logic [1:0]  entry_marks;
   logic [11:0] list_usable;
+  logic [15:0] usable_tagged;
+  logic [15:0] dir_tagged;
   logic        entry_bi;
   logic        entry_pass;
   logic        entry_completes;
@@ -342,7 +343,7 @@ module candidate_store #(
   assign current_finish = current_valid
                           && (cu_count == 3'd0
                               ? (ref_seen || (ref_ready && !cu_start))
-                              : ((dec_seen || dec_done) && (em_seen || em_done)));
+                              : (em_seen || em_done));
   assign advance = next_complete && (!current_valid || current_finish);
 
   always_ff @(posedge clk) begin
@@ -369,7 +370,6 @@ module candidate_store #(
       remaining_two <= 1'b0;
       ref_seen <= 1'b0;
       bits_seen <= 1'b0;
-      dec_seen <= 1'b0;
       em_seen <= 1'b0;
     end else begin
       cu_start <= advance;
@@ -396,7 +396,6 @@ module candidate_store #(
         block_mask <= 6'(next_blocks - 7'd1);
         ref_seen <= 1'b0;
         bits_seen <= 1'b0;
-        dec_seen <= 1'b0;
         em_seen <= 1'b0;
       end else begin
         if (current_finish) begin
@@ -410,9 +409,6 @@ module candidate_store #(
         end
         if (current_valid && !cu_start && bits_ready) begin
           bits_seen <= 1'b1;
-        end
-        if (dec_done) begin
-          dec_seen <= 1'b1;
         end
         if (em_done) begin
           em_seen <= 1'b1;
@@ -468,7 +464,9 @@ module candidate_store #(
   // register, so that pred_ready rests on registered terms alone. The CU's last block never goes
   // there, so that the skid adds no cycle between its transfer and the decision record: ready
   // drops while the entry may hold the last block, and while the next one would be the last and
-  // the entry may wait.
+  // the entry may wait. A CU becomes current once the previous one's last final block is sent,
+  // while that CU's decision record may still be held: the last block of a CU is then not taken
+  // until the held record has gone, so that the record register is free when it is needed.
   assign current_open = current_valid
                         && cu_count != 3'd0
                         && !current_wants_originals
@@ -480,7 +478,8 @@ module candidate_store #(
                       && !port_reset
                       && current_open
                       && !skid_valid
-                      && !(entry_valid && (remaining_one || (remaining_two && gap_busy)));
+                      && !(entry_valid && (remaining_one || (remaining_two && gap_busy)))
+                      && !(dec_held && (remaining_one || remaining_two));
   assign pred_take = pred_valid && pred_ready;
 
   assign entry_free = !entry_valid || entry_issue || entry_drop;
@@ -519,10 +518,14 @@ module candidate_store #(
     assign list_usable[2*k + 1] = 3'(k) < cu_count && cand_dir[2*k + 1];
   end
 
+  // The tag's candidate field reaches 7: tags 6 and 7 select zeros and fail the check.
+  assign usable_tagged = {4'd0, list_usable};
+  assign dir_tagged = {4'd0, cand_dir};
+
   always_ff @(posedge clk) begin
     if (entry_load) begin
-      entry_bi <= &cand_dir[2*load_candidate +: 2];
-      entry_fits <= list_usable[2*load_candidate + 32'(load_list)]
+      entry_bi <= &dir_tagged[2*load_candidate +: 2];
+      entry_fits <= usable_tagged[2*load_candidate + 32'(load_list)]
                     && (load_block & ~block_mask) == 6'd0;
     end
   end
