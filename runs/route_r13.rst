@@ -108,3 +108,11 @@ ps ahead of ``grt_r14``, which became route_r11 (-34.8 ps). The cone pull again 
 ``entry_fits`` group and took it back for the paths it made worse elsewhere. Route_r11 lost 29.0
 ps between its global route and its routed block, mostly to the earlier routed clock arrivals;
 the routed figure of this run decides whether the tree of 3071b73 keeps that loss smaller.
+
+End of the run
+--------------
+
+The run did not reach a routed block. Its build folder, with the global route's checkpoint, did
+not survive to the next sitting, so the detailed route was never resumed, and release 1.0 has no
+routed figures or verdict. Its successor is run ``route_r14`` (``runs/route_r14.rst``), a new
+``make signoff`` from synthesis on the RTL of 6647367.
