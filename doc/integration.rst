@@ -229,20 +229,28 @@ nothing to accept.
 The block applies back-pressure as follows:
 
 - ``pred_ready`` is low until the current CU's originals are complete and
-  its evaluation set is loaded, and between CUs until emission has read the
-  previous CU's last block.
+  its evaluation set is loaded. Between CUs it stays low until the previous
+  CU's last final block has been sent, which ties it to ``final_ready``.
+  While a decision record is held (``dec_valid`` high) it is also low once
+  two or fewer of the current CU's blocks remain to be written, which ties
+  it to ``dec_ready``.
 - ``orig_ready`` is high only while a CU whose header has been accepted
   still lacks original blocks.
-- ``recon_ready`` can be low for up to about 40 cycles while a reference set
-  is loaded or a group is merged into a store.
-- ``cand_ready`` is low while the next-CU slot holds a CU with all its
-  descriptors, until that CU becomes current.
+- ``recon_ready`` can stay low from a CU's first group until that CU has
+  become current, which ties it to ``final_ready`` through the CU before,
+  and to ``dec_ready`` only where a held record keeps back that CU's last
+  prediction block. Otherwise it is low for at most 22 consecutive cycles
+  (see :doc:`interface`).
+- ``cand_ready`` is low only in reset and while the next-CU slot holds a CU
+  with all its descriptors, until that CU becomes current.
 
-The east ports accept back-pressure without limit. With ``final_ready`` or
-``dec_ready`` low the block holds its output, and the next CU's prediction
-blocks then wait too, since their macros are still being read. With
-``dec_ready`` high the decision record is valid at most 14 cycles after the
-CU's last prediction block is written.
+The east ports accept back-pressure without limit. With ``final_ready`` low
+the block holds its output, and the next CU's prediction blocks wait,
+because that CU becomes current only once the last final block has been
+sent. With ``dec_ready`` low the block holds the record, and the next
+evaluated CU's last prediction block waits until the record is taken. The
+decision record follows the CU's last prediction block within the time given
+in :doc:`interface`.
 
 What the encoder must send
 --------------------------
@@ -284,10 +292,12 @@ bi-predicted candidates), emission never waits. A longer latency adds to the
 CU period, because the next CU's blocks wait until emission has read the
 last block.
 
-For a 32x32 CU with six bi-predicted candidates the period is about 890
-cycles: 768 blocks, 14 cycles to the decision, the emission set load, 64
-final blocks and the next CU's evaluation set load. At 1.1 GHz that is about
-1.24 million such CUs per second per core.
+For a 32x32 CU with six bi-predicted candidates the period is 879 cycles at
+8 samples per cycle and 877 at 16, when every next header, descriptor and
+original is waiting and neither east port is held. It is made up of 768
+blocks, 14 cycles to the decision, the emission set load, 64 final blocks
+and the next CU's evaluation set load. At 1.1 GHz that is about 1.25 million
+such CUs per second per core.
 
 Scan
 ----

@@ -265,8 +265,14 @@ column, in groups of eight or four samples.
   bottom-right sample may come in both) in any order, and the last group has
   ``recon_last`` = 1. Groups of the next CU follow only after it.
 
-North reconstruction may stall (``recon_ready`` low) for up to about 40
-cycles while a reference set is loaded or a group is merged into a store.
+North reconstruction may stall (``recon_ready`` low) while a reference set
+is loaded, map row 0 is copied or a group is merged into a store. A group
+can wait for one copy and one load before its own merge, so once its CU is
+current ``recon_ready`` is low for at most 22 consecutive cycles.
+``recon_ready`` can also stay low from a CU's first group until that CU has
+become current, that is until its header and descriptors have been accepted
+and the CU before it has finished (an evaluated CU when its last final block
+has been sent).
 
 East: final prediction
 ----------------------
@@ -324,9 +330,8 @@ One record per evaluated CU, in CU order.
      - 0
 
 Ties between equal costs go to the lower candidate, then to the lower
-hypothesis. While ``dec_ready`` is high, the record is valid at most 14
-cycles after the cycle in which the CU's last prediction block is written
-and its partner is read.
+hypothesis. ``dec_valid`` is high at the latest on the 15th rising edge of
+``clk`` after the edge that transfers the CU's last prediction block.
 
 Input checks
 ------------
@@ -448,8 +453,15 @@ returns ``pslverr`` and reads 0; a write there has no effect.
      - 0
      - bits 15:0 decision records sent since reset (modulo 65,536)
 
-Register writes take effect for CUs whose header becomes current after the
-write completes. The testbench changes them only while the block is idle.
+Other bits read 0 and ignore writes. A write to a RO register has no effect
+and no ``pslverr``.
+
+A register may be written at any time. Every CU that becomes current after
+the access completes uses the new value, and one that becomes current during
+the access may use either. With a write to ``CTRL``, ``BCW_LD`` or ``BCW_RA``
+such a CU may also use the old value for some hypotheses and the new one for
+others. ``pclk`` may stop, or never start, outside an access; the core keeps
+its register values.
 
 Resets
 ------
@@ -469,9 +481,10 @@ the block. They may be asserted in any cycle.
        error bits. SRAM contents are not cleared and are never read before
        they are written again. While it is low every west and north ready is
        low and both east valids are low, and they stay low until the second
-       rising edge of ``clk`` after its release. An APB access that overlaps it ends with ``pslverr`` = 1 and has no
-       effect, or completes normally before the reset takes hold. A refused
-       access is never performed later.
+       rising edge of ``clk`` after its release. An access whose ``pready``
+       is already high when ``rst_n`` falls completes normally; any other
+       access that overlaps the reset ends with ``pslverr`` = 1 and has no
+       effect. A refused access is never performed later.
      - 16 ``clk`` cycles
    * - ``presetn`` alone
      - Resets the APB slave. An access in progress is abandoned (its master
@@ -484,4 +497,5 @@ the block. They may be asserted in any cycle.
      - both of the above
 
 After either reset ends, the next APB access is answered normally. The first
-header after a core reset must be the first CU of a tile.
+header after a core reset must be the first CU of a tile. A tile may follow
+the previous one without a reset.

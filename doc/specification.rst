@@ -20,16 +20,17 @@ A CU passes through the block in a fixed order:
 #. Its header and descriptors arrive on the west descriptor port and wait in
    the next-CU slot. Its original blocks follow on the north port into the
    original bank that the current CU does not use.
-#. It becomes current once the previous CU has finished (decision record
-   sent and last final block sent). The scoreboard is cleared, the
-   hypothesis bits are computed and the evaluation reference set is loaded.
+#. It becomes current once the previous CU has finished (last final block
+   sent). The scoreboard is cleared, the hypothesis bits are computed and
+   the evaluation reference set is loaded.
 #. Its prediction blocks are accepted once its originals are complete and
-   the evaluation set is loaded. Each block is written to its own macro. A
-   position (one 4x4 block index of one candidate) is evaluated in the cycle
-   its last block is written: that block comes from the input register and
-   the other list's block is read from its macro. The datapath scores all
-   hypotheses of the position from three Hadamard transforms and adds them
-   to the candidate's sums.
+   the evaluation set is loaded. The last block also waits until no earlier
+   decision record is held, because there is one record register. Each block
+   is written to its own macro. A position (one 4x4 block index of one
+   candidate) is evaluated in the cycle its last block is written: that
+   block comes from the input register and the other list's block is read
+   from its macro. The datapath scores all hypotheses of the position from
+   three Hadamard transforms and adds them to the candidate's sums.
 #. When the scoreboard is full the costs are compared and the decision
    record is sent.
 #. The emission reference set is loaded once the reconstruction of every
@@ -267,11 +268,13 @@ with six bi-predicted candidates, counted from the first block's transfer:
      - 782
      - 800
    * - emission set load, 64 blocks, blend register and output register
-     - 71
+     - 80
      -
    * - last final block
-     - 853
+     - 862
      - 864
+
+The limits hold at 16 as well.
 
 The CU period adds the evaluation set load and the emission set load (about
 10 to 20 cycles each), and any wait for reconstruction.
@@ -698,14 +701,18 @@ RTL status
 ----------
 
 The RTL was frozen at commit d420166. Later commits change only the testbench,
-the flow, the checks and the documents, with one exception: the planar
-generator's registered macro ports above, whose reason is the setup of the
-line buffer and corner map clock gate enables and addresses at run
+the flow, the checks and the documents, with two exceptions. The first is the
+planar generator's registered macro ports above, whose reason is the setup of
+the line buffer and corner map clock gate enables and addresses at run
 ``route_r7``'s clock tree (``runs/sram_gates_r7.rst``). That change was proved
 sequentially equivalent to the frozen generator at its ports and macro pins,
-and the bench cycle counts (782 and 862) did not move. A further change to
-``rtl/`` needs its reason from a sign-off report, a review case or a failing
-test, and restarts the flow from synthesis.
+and the bench cycle counts (782 and 862) did not move. The second, commit
+6647367, changes the candidate store so that blocks tagged candidate 6 or 7
+fail their check and an evaluated CU finishes when its last final block has
+been sent (see Operation). With ``dec_ready`` high it leaves the order of
+events and the bench cycle counts as they were. A further change to ``rtl/``
+needs its reason from a sign-off report, a review case or a failing test, and
+restarts the flow from synthesis.
 
 The equivalence with the frozen generator is rerun by ``make check-generator-equiv``
 (``tests/equivalence``, part of ``make ci``). Both generators go into one miter with their macro

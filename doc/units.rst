@@ -64,7 +64,7 @@ Registered, stable from ``cu_start`` until the CU is finished.
      - AMVP bits
 
 A CU is finished when its count is 0 and ``ref_ready`` has risen after
-``cu_start``, or when both ``dec_done`` and ``em_done`` have been seen. The
+``cu_start``, or when its count is above 0 and ``em_done`` has been seen. The
 next CU's ``cu_start`` comes at the earliest in the cycle after that.
 
 Levels that answer a pulse (``ref_ready``, ``bits_ready``) are low from the
@@ -98,10 +98,10 @@ candidate_store
      - in
      - 1
      - from ``cost_select``
-   * - ``dec_done``, ``em_done``
+   * - ``dec_held``, ``em_done``
      - in
      - 1, 1
-     - from ``cost_select`` and ``winner_emit``
+     - ``dec_valid`` of ``cost_select`` and ``em_done`` of ``winner_emit``
    * - ``pos_valid``
      - out
      - 1
