@@ -141,7 +141,10 @@ module bouzouki_tb;
   bit final_hold = 1'b0;
   bit dec_hold = 1'b0;
   bit dec_after_final = 1'b0;
+  bit pred_ahead = 1'b0;
+  int held_block_cycles = 0;
   int recon_latency = 20;
+  int recon_stall_limit = 0;
 
   // Session state
   bouzouki_cu cus [$];
@@ -167,6 +170,9 @@ module bouzouki_tb;
   int good_blocks_sent = 0;
   bit [2:0] expected_error = '0;
   int decisions_since_reset = 0;
+  int bad_tags [int];
+  int held_tag = 0;
+  longint hold_until = 0;
 
   // Per-edge transfer flags and held outputs
   bit cand_fire = 1'b0;
@@ -185,6 +191,8 @@ module bouzouki_tb;
   int shapes [5] = '{0, 0, 0, 0, 0};
   longint decision_cycles = -1;
   longint final_cycles = -1;
+  int recon_stall = 0;
+  int recon_stall_longest = 0;
 
   // APB bookkeeping
   realtime apb_setup_time = 0;
@@ -306,6 +314,7 @@ module bouzouki_tb;
     expected_error = '0;
     decisions_since_reset = 0;
     latency_armed = 0;
+    hold_until = 0;
     final_waiting = 0;
     dec_waiting = 0;
     model.reset_registers();
@@ -377,6 +386,25 @@ module bouzouki_tb;
     if (orig_ready && outstanding_originals == 0)
       report_error("orig_ready is high while no accepted header lacks original blocks");
 
+    // Early decision record
+    if (dec_valid && cycle < hold_until) begin
+      report_error($sformatf("decision record while the last block of CU %0d is held back behind a block tagged candidate %0d",
+                             evaluated[pred_position], held_tag));
+      hold_until = 0;
+    end
+
+    // Reconstruction stalls while a group is offered
+    if (recon_valid && !recon_ready) begin
+      recon_stall++;
+      if (recon_stall > recon_stall_longest)
+        recon_stall_longest = recon_stall;
+      if (recon_stall_limit > 0 && recon_stall == recon_stall_limit + 1)
+        report_error($sformatf("recon_ready low for more than %0d cycles with a group of CU %0d offered (dec_ready %0d, final_ready %0d)",
+                               recon_stall_limit, recon_position, dec_ready, final_ready));
+    end
+    else
+      recon_stall = 0;
+
     // Decision within 14 cycles of the last block's write
     if (latency_armed && cycle > latency_deadline - 15) begin
       if (dec_valid || !dec_ready)
@@ -437,6 +465,10 @@ module bouzouki_tb;
     entry = pred_queue.pop_front();
     if (!entry.good) begin
       expected_error[2] = 1;
+      if (held_block_cycles > 0 && pred_good_left == 1 && pred_queue.size() == 1) begin
+        held_tag = entry.word[233:231];
+        hold_until = cycle + held_block_cycles;
+      end
       return;
     end
     good_blocks_sent++;
@@ -530,6 +562,16 @@ module bouzouki_tb;
                      cu.winner_hypothesis, cu.blocks());
   endfunction
 
+  // Stray tag ahead of the last block
+  function automatic void add_tagged_block(int candidate, ref pred_entry_t stream [$]);
+    pred_entry_t entry = stream[stream.size() - 1];
+    entry.good = 0;
+    entry.word[233:231] = 3'(candidate);
+    for (int k = 0; k < 16; k++)
+      entry.word[14 * k +: 14] = 14'(random.next());
+    stream.insert(stream.size() - 1, entry);
+  endfunction
+
   // Drivers
   function automatic void drive();
     if (!(cand_valid && !cand_fire)) begin
@@ -545,15 +587,18 @@ module bouzouki_tb;
 
     if (!(pred_valid && !pred_fire)) begin
       if (session_active && pred_queue.size() == 0 && pred_position < evaluated.size()
-          && announced[evaluated[pred_position]] && dec_position >= pred_position) begin
+          && announced[evaluated[pred_position]]
+          && (dec_position >= pred_position || (pred_ahead && dec_position + 1 == pred_position && dec_valid))) begin
         bouzouki_cu cu = cus[evaluated[pred_position]];
         int order = (prediction_order >= 0) ? prediction_order : random.range(0, ORDER_KINDS - 1);
         stimulus.prediction_stream(cu, order, pred_queue);
         pred_good_left = pred_queue.size();
         if (bad_prediction_count > 0)
           stimulus.add_bad_predictions(cu, bad_prediction_count, pred_queue);
+        if (bad_tags.exists(evaluated[pred_position]))
+          add_tagged_block(bad_tags[evaluated[pred_position]], pred_queue);
       end
-      if (pred_queue.size() > 0 && !random.chance(pred_gap_percent)) begin
+      if (pred_queue.size() > 0 && cycle >= hold_until && !random.chance(pred_gap_percent)) begin
         pred_valid <= 1'b1;
         pred_data <= pred_queue[0].word;
       end
@@ -614,6 +659,7 @@ module bouzouki_tb;
     orig_fire = 0;
     recon_fire = 0;
     if (!rst_n) begin
+      recon_stall = 0;
       if (reset_edges > 0)
         check_quiet("during the core reset");
       reset_edges++;
@@ -1075,6 +1121,49 @@ module bouzouki_tb;
     run_session(list);
     dec_after_final = 0;
     check_error_and_status("after back-pressure");
+
+    test_recon_hold(1);
+    test_recon_hold(0);
+  endtask
+
+  // One east port held for 3,000 cycles after a core reset, while the groups of each CU follow its
+  // final blocks at once. With final_ready held no group can be offered before the hold ends, since a
+  // CU's reconstruction comes after its final blocks, so only the record hold can stall a group.
+  task automatic test_recon_hold(bit hold_records);
+    bouzouki_cu list [$];
+    cu_plan_t plan = random_plan();
+    cu_plan_t skipped = random_plan();
+    string port = "final_ready";
+
+    skipped.count = 0;
+    model.reset_registers();
+    stimulus.start_tile(64, 64);
+    plan.count = random.range(1, 6);
+    list.push_back(stimulus.make_cu(region(0, 0, 8, 8), plan));
+    list.push_back(stimulus.make_cu(region(8, 0, 8, 8), skipped));
+    list.push_back(stimulus.make_cu(region(0, 8, 8, 8), skipped));
+    plan.count = random.range(1, 6);
+    list.push_back(stimulus.make_cu(region(8, 8, 8, 8), plan));
+
+    // The next CU's blocks are offered as soon as the previous record is valid
+    set_traffic(0, 100, 0);
+    pred_ahead = 1;
+    recon_stall_limit = 100;
+    recon_stall_longest = 0;
+    dec_hold = hold_records;
+    final_hold = !hold_records;
+    core_reset_pulse(list);
+    repeat (3000) @(posedge clk);
+    dec_hold = 0;
+    final_hold = 0;
+    wait_session(20000);
+    if (hold_records)
+      port = "dec_ready";
+    $display("recon_ready low for at most %0d consecutive cycles with a group offered, %s held for 3000 cycles",
+             recon_stall_longest, port);
+    check_error_and_status({"after ", port, " was held"});
+    pred_ahead = 0;
+    recon_stall_limit = 0;
   endtask
 
   // design review cases 10 and 14
@@ -1366,6 +1455,59 @@ module bouzouki_tb;
     expected_error[0] = 0;
     expected_error[2] = 0;
     check_error_and_status("after clearing two bits");
+
+    bad_header_percent = 0;
+    bad_descriptor_percent = 0;
+    bad_prediction_count = 0;
+    test_tag67();
+  endtask
+
+  // Tags 6 and 7 name no candidate, so their check indexes past the store's per-candidate vectors.
+  // Each goes just ahead of its CU's last block with that block's list and index, and the last block
+  // is then held back, so that a block taken in its place would close the CU early.
+  task automatic test_tag67();
+    cu_plan_t plan = random_plan();
+    cu_plan_t full = random_plan();
+
+    set_traffic(0, 100, 10);
+    held_block_cycles = 40;
+    full.count = 6;
+    full.bi_percent = 100;
+
+    // Every count, both tags
+    for (int tag = 6; tag < 8; tag++)
+      for (int count = 1; count <= 6; count++) begin
+        bouzouki_cu first [$];
+        bouzouki_cu second [$];
+        string when;
+
+        plan.count = count;
+        model.reset_registers();
+        stimulus.start_tile(64, 64);
+        first.push_back(stimulus.make_cu(region(0, 0, 4, 8), plan));
+        stimulus.start_tile(64, 64);
+        second.push_back(stimulus.make_cu(region(0, 0, 8, 8), full));
+        second.push_back(stimulus.make_cu(region(8, 0, 4, 8), plan));
+
+        // First CU after a core reset
+        bad_tags.delete();
+        bad_tags[0] = tag;
+        core_reset_pulse(first);
+        wait_session(20000);
+        when = $sformatf("after tag %0d ahead of the last block of a count-%0d CU", tag, count);
+        check_error_and_status({when, " after reset"});
+        apb_write(ADDRESS_ERROR, 32'h4);
+        expected_error[2] = 0;
+
+        // After a six-candidate CU
+        bad_tags.delete();
+        bad_tags[1] = tag;
+        run_session(second, 20000);
+        check_error_and_status({when, " after a six-candidate CU"});
+      end
+
+    bad_tags.delete();
+    held_block_cycles = 0;
   endtask
 
   // design review cases 2 and 18
@@ -1681,7 +1823,8 @@ module bouzouki_tb;
       "workload": test_workload();
       // CU sizes from 4x4 to 64x64, count 0, uni and bi candidates, every block order, several CTU rows
       "mixed": test_mixed();
-      // East handshakes held low at random, gaps on every input, records held until their CU is emitted
+      // East handshakes held low at random, gaps on every input, records held until their CU is emitted,
+      // reconstruction while an east port is held
       "backpressure": test_backpressure();
       // Resets: rst_n alone in mid-evaluation and in mid-emission, at its minimum length, the second with
       // scan_mode passing it straight through
@@ -1691,7 +1834,7 @@ module bouzouki_tb;
       "reset_apb": test_reset_apb();
       // Resets and APB crossing: each reset kind at each point of an access, from a minimum-length start
       "reset_sweep": test_reset_sweep();
-      // Input checks and ERROR
+      // Input checks and ERROR, blocks tagged candidate 6 or 7
       "malformed": test_malformed();
       // Reference sets: reconstruction returned later than one CU
       "latency_long": test_latency_long();
