@@ -215,3 +215,12 @@ Delete on error, shift-repair fix and gate groups cut for their span
 hold repair of the global route, gate groups cut for their span in the tree stage; ``make ci`` runs
 none of those stages) with an empty ``HOME`` passed in 15 min 58 s, beside the tree stage of run
 ``route_r13``.
+
+RTL of 6647367 and the new bench tests
+--------------------------------------
+
+``.ci/run`` on a clean clone of 2e3494a (the candidate store of 6647367, the bench tests ``tag67``
+and ``recon_hold``, the four-state run's tagged blocks) with an empty ``HOME`` passed in 12 min
+15 s (00:31:09 to 00:43:24), beside the placement and tree stages of run ``route_r14`` at 8
+threads. Bench 40 s, coverage 44 s, mutants 242 s, the generator's equivalence 7 s with its
+failing case; peak memory 3.3 GB.
