@@ -1,0 +1,65 @@
+Run route_r14: make signoff on the RTL of 6647367
+=================================================
+
+``route_r14`` is one ``make signoff`` in a fresh clone of 6647367 with an empty build folder, at the
+pinned 8 threads. 6647367 changes the candidate store only: prediction blocks tagged candidate 6
+or 7 fail their input check, and an evaluated CU finishes once its last final block has been sent.
+The flow's scripts are those of 3071b73. The run started at 00:10:40, alone on the machine apart
+from one CI run (00:31 to 00:43) and the bench runs of the new tests.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - end
+     - time
+   * - technology set-up and synthesis
+     - 00:12:56
+     - 2 min 16 s
+   * - floorplan and pdn
+     - 00:13:01
+     - 5 s
+   * - global placement
+     - 00:27:03
+     - 14 min 2 s
+   * - placement
+     - 00:35:45
+     - 8 min 42 s
+
+Synthesis and placement
+-----------------------
+
+Synthesis (``make build/synth/timing.rpt`` in the clone, ideal clocks at SS): +148.3 ps setup,
+109,494 cells, 37,325.6 um2 with the SRAMs (route_r13 on the RTL before 6647367: +145.2 ps). The
+margin table asks +210 ps at this stage, so it is 61.7 ps short.
+
+Placement ended at +47.0 ps at SS (total 0), with 18,176 cells swapped to SLVT (18.0% of 119,305
+logic cells); the stage repairs to its 75 ps margin and is 28.0 ps short of it. route_r13 read
+-9.4 ps at the same stage. The worst endpoints are ``orig_ready`` (+47.0 ps),
+``candidates.entry_fits`` and ``entry_bi`` (+56.2 and +58.4 ps, the input checks that 6647367
+padded) and ``recon_ready`` (+58.7 ps). Scan: 16 chains of 882 to 883 flops, 3 lockup latches.
+
+Clock tree
+----------
+
+The tree stage ran from 00:35:45 to 01:00:57 (25 min). 13 gate groups were cut for their span (52
+gate copies). The slew repair ended at 73.2 ps at SS on ``clock_split_13_out`` (a BUFx12f at its
+largest size) with 15 nets over their 42 ps estimate limit (route_r13: 58.7 ps). Balance:
+
+.. code-block:: text
+
+   cts: balanced: registers 448.4 to 496.7 ps at SS (skew 48.4 ps, mean 469.6 ps), group means 459.5 to 477.1 ps
+   cts: balanced: gated mean 468.9 ps, ungated mean 470.9 ps, port registers 1858 within 27.1 ps of the mean
+   cts: legalised: SRAMs 195.7 to 255.1 ps at FF, registers from 240.0 ps (mean 251.5 ps, ...), worst SRAM input hold 15.8 ps (...), 1 misses
+   timing: worst setup slack -31.2 ps, total negative slack -73.6 ps
+   cells: 128393, 16830.9 um2, SLVT 16.7%
+   cts: shift mode: worst hold slack 15.0 ps
+
+Setup -31.2 ps at SS (total -73.6 ps) meets the stage's -45 ps margin (route_r13: -69.7 ps, total
+-1,122 ps). The worst endpoints are the clock-gate enables of two prediction stores (-31.2 and
+-30.3 ps) and ``candidates.entry_fits`` (-0.6 ps). Register skew 48.4 ps misses the stage's 40 ps
+target (route_r13: 54.0 ps). One SRAM, ``candidates.candidate[2].list[1]``, is clocked 3.6 ps
+after the register mean at FF (the lead limit), with its input hold at 22.1 ps.
