@@ -83,3 +83,6 @@ cts_r21,3071b73 (uncommitted at the time),cts,,,,,,,,"route_r12's placement, 8 t
 route_r13_place,c65d51f,placement,-9.4,-9.4,,,,,,"make signoff of release 1.0 in a fresh clone of c65d51f, 8 threads: synthesis 4 min, floorplan and pdn 31 s, global placement 20 min 34 s, placement 12 min 38 s; the same figures as route_r12"
 route_r13_cts,3071b73,cts,-69.7,-1122.1,15.2,,,,,"clone moved to 3071b73 four minutes into the tree stage (tree script only; earlier stages kept by their stamps), tree stage 37 min 8 s: 7 gate groups cut for their span, 53 gate copies; slew repair worst 58.7 ps (route_r12 98.8), register skew 54.0 ps (83.0), port registers within 32.5 ps (51.0); 2 SRAMs miss the lead limit at FF (input hold 13.6 and 14.4 ps)"
 route_r13_grt,3071b73,global_route,-18.7,-65.4,15.0,,,17068.5,129600,"51 min 58 s, ended normally: -147.3 ps (TNS -4,921.6) before repair, -31.8 after the first repair, cone pull taken back (entry_fits group -35.2 -> +10.7, block -46.7), -18.6 after useful skew, -18.7 after the trims and the second hold repair; shift crossings 14.7 -> 15.1 ps at FF; SLVT 17.0%; detailed route started 17:22:15 (runs/route_r13.rst)"
+route_r14_synth,6647367,synthesis,148.3,0.0,-12.4,,,37325.6,109494,"make signoff in a fresh clone of 6647367 (candidate store: tags 6 and 7 dropped, a CU finishes on its last final block), 8 threads; SS ideal clocks, area with the SRAMs; 2 min 16 s with the technology set-up"
+route_r14_place,6647367,placement,47.0,0.0,,,,15685.4,119305,"global placement 14 min 2 s, placement 8 min 42 s; SLVT 18.0%; worst orig_ready, candidates.entry_fits (+56.2), recon_ready (+58.7)"
+route_r14_cts,6647367,cts,-31.2,-73.6,15.0,,,16830.9,128393,"25 min 12 s: 13 gate groups cut for their span, 52 gate copies; slew repair worst 73.2 ps (clock_split_13_out), 15 nets over their estimate limit; register skew 48.4 ps at SS, port registers within 27.1 ps; worst two prediction-store gate enables (-31.2, -30.3); shift hold 15.0 ps; SLVT 16.7%"
