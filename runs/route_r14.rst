@@ -63,3 +63,27 @@ Setup -31.2 ps at SS (total -73.6 ps) meets the stage's -45 ps margin (route_r13
 -30.3 ps) and ``candidates.entry_fits`` (-0.6 ps). Register skew 48.4 ps misses the stage's 40 ps
 target (route_r13: 54.0 ps). One SRAM, ``candidates.candidate[2].list[1]``, is clocked 3.6 ps
 after the register mean at FF (the lead limit), with its input hold at 22.1 ps.
+
+Global route
+------------
+
+The stage ran from 01:00:57 to 01:27:48 (26 min 51 s; route_r13 52 min).
+
+.. code-block:: text
+
+   timing: worst setup slack -141.2 ps, total negative slack -1332.4 ps          (before repair)
+   global route: useful skew round 0: 42 moves, setup -141.2 ps, total -680.1 ps at SS
+   global route: useful skew round 1: 2 moves, setup -141.2 ps, total -675.0 ps at SS
+   global route: repaired: setup 0.0 ps, total 0.0 ps at SS
+   cone pull: no cone moved
+   global route: hold on placement estimates, now 8.6 ps on the global routes
+   hold trim: 9 cells looked at, 6 trimmed (0 removed, 6 downsized), setup -7.0 to 3.9 ps and TNS -19.2 to 0.0 ps at SS, hold 9.9 to 9.9 ps at FF (41 s)
+   global route: delay cells trimmed on the global routes: setup -12.9 ps, total -12.9 ps at SS, hold 15.0 ps at FF
+   cells: 128808, 16874.8 um2, SLVT 16.7%
+   global route: shift mode crossings after repair: hold 16.5 ps at FF
+
+The repair met setup on the global routes (0.0 ps) for the first time on this block; the hold
+repair on placement estimates and the second hold pass then left one endpoint,
+``planar_unit.port_data[76]`` (a ``recon_data`` input capture), at -12.9 ps (total -12.9 ps).
+route_r13 ended its global route at -18.7 ps (total -65.4 ps) on the RTL before 6647367. Hold
+15.0 ps at FF, shift crossings 16.5 ps. The detailed route started at 01:27:48.

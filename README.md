@@ -46,7 +46,7 @@ commit in `runs/runs.csv`.
 | worst setup slack at SS, synthesis (ideal clocks) | +210 ps | **+148.3 ps** (61.7 ps short) | `route_r14` |
 | worst setup slack at SS, placed | +75 ps | **+47.0 ps** (28.0 ps short), 18.0% SLVT | `route_r14` |
 | worst setup slack at SS, after the clock tree | -45 ps | -31.2 ps (total -73.6 ps), worst the clock-gate enables of two prediction stores | `route_r14` |
-| worst setup slack at SS, after global-route repair | 0 | run under way (the global route started at 01:01) | `route_r14` |
+| worst setup slack at SS, after global-route repair | 0 | **-12.9 ps** on one endpoint (`planar_unit.port_data[76]`, a `recon_data` capture), total -12.9 ps; hold 15.0 ps at FF | `route_r14` |
 | worst setup slack at SS, routed, the flow's extraction (ECO stage) | 0 | run under way; **-63.8 ps** on `route_r11` (RTL before 6647367) | `route_r11` |
 | worst setup slack at SS, routed (sign-off) | 0 | run under way; **-61.0 ps** on 44 endpoints on `route_r11` (RTL before 6647367, ECO repair off) | `route_r11` |
 | worst hold slack (sign-off, func and shift) | 0 | run under way; +3.5 ps on `route_r11` | `route_r11` |
@@ -97,8 +97,8 @@ Each open item has its row in `signoff/pending`.
   slack) were last run on `route_r11` and `route_r9`, on the RTL before
   6647367, and failed there (`signoff/pending`); `route_r14` runs them again
 - `make signoff` from a clean checkout has not yet reached its verdict within
-  one session; `route_r14` took 50 min from its start to the end of the tree
-  stage
+  one session; `route_r14` took 1 h 17 min from its start to the end of the
+  global route
 
 ## Closed
 
@@ -143,7 +143,7 @@ project's sign-off.
 
 `build/` may be a link to a folder outside the checkout, and is not tracked.
 In run `route_r14` (clean clone, 8 threads) synthesis took 2 minutes, global
-placement 14, placement 9 and the tree 25 (`runs/route_r14.rst`); in run
+placement 14, placement 9, the tree 25 and the global route 27 (`runs/route_r14.rst`); in run
 `route_r9` detailed routing took 2 h 22 min at up to 43.8 GB, and the detailed
 router and the ECO's router each need the machine's memory to themselves.
 `make ci` took 12 min 15 s on a clean clone of 2e3494a beside `route_r14`
