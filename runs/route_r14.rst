@@ -87,3 +87,10 @@ repair on placement estimates and the second hold pass then left one endpoint,
 ``planar_unit.port_data[76]`` (a ``recon_data`` input capture), at -12.9 ps (total -12.9 ps).
 route_r13 ended its global route at -18.7 ps (total -65.4 ps) on the RTL before 6647367. Hold
 15.0 ps at FF, shift crossings 16.5 ps. The detailed route started at 01:27:48.
+
+Detailed route
+--------------
+
+The route stage ran from 01:27:48 to 03:04:52 (1 h 37 min, of which the router 1 h 30 min at 8
+threads, peak 43.5 GB). Violations after each iteration: 28,300, 4,073, 2,559, 125, 11, 0 (six
+iterations; route_r11 needed seven, from 26,858).
