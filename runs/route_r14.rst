@@ -94,3 +94,30 @@ Detailed route
 The route stage ran from 01:27:48 to 03:04:52 (1 h 37 min, of which the router 1 h 30 min at 8
 threads, peak 43.5 GB). Violations after each iteration: 28,300, 4,073, 2,559, 125, 11, 0 (six
 iterations; route_r11 needed seven, from 26,858).
+
+ECO and finish
+--------------
+
+The ECO stage (03:04:52 to 03:20:02) extracted the routed block in its own session and timed it
+at every corner:
+
+.. code-block:: text
+
+   eco: before: 0 slew and capacitance violations over the corners
+   eco: before: SS setup -42.1 ps (total -168.2), hold 15.4 ps (total 0.0)
+   eco: before: TT setup 106.7 ps (total 0.0), hold 14.1 ps (total 0.0)
+   eco: before: FF setup 146.8 ps (total 0.0), hold 4.9 ps (total 0.0)
+   eco: after setup repair: worst setup slack -6.9 ps, worst hold slack 4.9 ps
+   eco: 0 cells added, 0 moved or resized, 4 threshold-voltage swaps, 0 reconnected in place; 0 nets to route again, 0 of them only for changed pins
+   eco: after: SS setup 2.7 ps (total 0.0), hold 15.4 ps (total 0.0)
+   eco: after: FF setup 146.8 ps (total 0.0), hold 4.9 ps (total 0.0)
+   eco: after: shift mode crossings: FF hold 4.9 ps
+
+The routed block read -42.1 ps at SS on the flow's extraction, 29.2 ps below its global route
+(route_r11 lost 29.0 ps the same way). The misses were on the write-data registers of
+``candidates.candidate[0].list[0].prediction_store`` (-42.1 to -28.7 ps). Four threshold-voltage
+swaps took the block to +2.7 ps at SS, and since a swap keeps the cell's footprint and pins, no
+net was routed again (``5_3_eco_route.txt``: none). Hold stays positive at every corner (4.9 ps
+at FF), over the sign-off limit of 0 but under the flow's 15 ps margin. Fill, the final database,
+the netlist and the GDS followed (03:20 to 03:23; 198,912 router patches on 132,604 nets in the
+GDS).
