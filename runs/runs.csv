@@ -87,3 +87,5 @@ route_r14_synth,6647367,synthesis,148.3,0.0,-12.4,,,37325.6,109494,"make signoff
 route_r14_place,6647367,placement,47.0,0.0,,,,15685.4,119305,"global placement 14 min 2 s, placement 8 min 42 s; SLVT 18.0%; worst orig_ready, candidates.entry_fits (+56.2), recon_ready (+58.7)"
 route_r14_cts,6647367,cts,-31.2,-73.6,15.0,,,16830.9,128393,"25 min 12 s: 13 gate groups cut for their span, 52 gate copies; slew repair worst 73.2 ps (clock_split_13_out), 15 nets over their estimate limit; register skew 48.4 ps at SS, port registers within 27.1 ps; worst two prediction-store gate enables (-31.2, -30.3); shift hold 15.0 ps; SLVT 16.7%"
 route_r14_grt,6647367,global_route,-12.9,-12.9,15.0,,,16874.8,128808,"26 min 51 s: -141.2 ps (TNS -1,332.4) before repair, useful skew 42 + 2 moves, repaired to 0.0 ps, no cone moved, hold on placement estimates and delay-cell trim leave planar_unit.port_data[76] at -12.9 ps; shift crossings 13.6 -> 16.5 ps at FF; SLVT 16.7%; detailed route started 01:27:48"
+route_r14_route,6647367,route,,,,,0,,,"route stage 1 h 37 min (router 1 h 30 min at 8 threads, peak 43.5 GB): 28,300, 4,073, 2,559, 125, 11, 0 violations over six iterations"
+route_r14_eco,6647367,eco,2.7,0.0,4.9,,,16875.1,128811,"flow extraction: routed -42.1 ps at SS (TNS -168.2; candidate[0].list[0] write-data registers), four threshold-voltage swaps, no net routed again; hold 15.4/14.1/4.9 ps at SS/TT/FF, shift crossings 4.9 ps at FF; 15 min with its report"
