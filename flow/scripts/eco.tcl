@@ -78,9 +78,13 @@ proc net_members {net} {
 }
 
 set members_before [dict create]
+set wired_before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     dict set members_before [$net getName] [net_members $net]
+    if {[$net getWire] ne "NULL"} {
+      dict set wired_before [$net getName] 1
+    }
   }
 }
 
@@ -245,10 +249,11 @@ foreach inst $locked {
 check_legal "eco"
 
 # Changed cells and nets
-# A threshold-voltage swap keeps the cell's layout (the R, L and SL cells share it), so its wires
-# stay. A new, moved or resized cell loses the wires of all its nets. A net whose pins changed
-# (split by a buffer, a pin swap, a delay cell in front of a pin) loses its wires, but a cell that
-# only saw one of its inputs move to another net keeps the wires of its other nets. route_r8's
+# A threshold-voltage swap keeps the cell's layout (the R, L and SL cells share it), so the repair
+# itself keeps its wires (the incremental global route below does not). A new, moved or resized
+# cell loses the wires of all its nets. A net whose pins changed (split by a buffer, a pin swap, a
+# delay cell in front of a pin) loses its wires, but a cell that only saw one of its inputs move to
+# another net keeps the wires of its other nets. route_r8's
 # first ECO laid every net of such a cell anew: 5,606 nets, most of them for the loads of the 78
 # nets that repair_design buffered.
 proc add_net {net} {
@@ -308,6 +313,19 @@ foreach net [dict values $nets] {
 puts "eco: $added cells added, $moved_cells moved or resized, $swapped threshold-voltage swaps, $reconnected reconnected in place; [dict size $nets] nets to route again, $regrouped of them only for changed pins"
 
 global_route -end_incremental -allow_congestion
+
+# The incremental global router also takes the wires of every net on a cell whose master changed,
+# a threshold-voltage swap included (route_r14: 4 swaps left 14 nets without wires and no net to
+# route, and sign-off found them open). Every net that had wires and has none now is routed again.
+set unwired 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $wired_before $name] && [$net getWire] eq "NULL" && ![dict exists $nets $name]} {
+    add_net $net
+    incr unwired
+  }
+}
+puts "eco: $unwired nets lost their wires in the incremental global route; [dict size $nets] nets to route again"
 write_guides $pnr_dir/5_3_eco.guide
 
 # Only the nets laid anew keep their guides. With guides on every net the router assigned tracks
@@ -327,8 +345,7 @@ lap "placement and global route"
 # The router runs in a session of its own (eco_route.tcl). Here, beside three corners of timing and
 # their parasitics, it passed the machine's 47 GB in run route_r8 and was stopped; alone it still
 # takes about 40 GB and 32 minutes a pass, since it visits the whole block. The request file tells
-# that session whether any net lost its wires; with threshold-voltage swaps alone none did, and the
-# block needs no router.
+# that session whether any net lost its wires.
 set access [expr {[dict size $nets] == 0 ? "none" : "route"}]
 set marker [open $pnr_dir/5_3_eco_route.txt w]
 puts $marker $access
