@@ -121,3 +121,41 @@ net was routed again (``5_3_eco_route.txt``: none). Hold stays positive at every
 at FF), over the sign-off limit of 0 but under the flow's 15 ps margin. Fill, the final database,
 the netlist and the GDS followed (03:20 to 03:23; 198,912 router patches on 132,604 nets in the
 GDS).
+
+First sign-off: 14 open nets
+----------------------------
+
+``make signoff`` then started the sign-off run beside the views and the own checks (03:23). By
+03:55 it had found the block open:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 437 s
+         fail opens: 14 of 133262 nets open: net35156 (_105939_/A on M1 at 48.312 213.102 um does not reach _105921_/A), ...
+   FAIL  electrical   13 of 14 items passed, 485 s
+         fail pending/*: nothing fails under the pending row bouzouki:electrical: remove the row
+   FAIL  parasitics   0 of 3 items passed, 485 s
+         fail SS: 14 of 132618 loaded nets have no or partial parasitics (unrouted or open?): _000909_, _000910_, _000911_, _000912_, _010981_ and 9 more
+   FAIL  slack        39 of 40 items passed, 488 s
+         fail pending/*: nothing fails under the pending row bouzouki:slack: remove the row
+   FAIL  routing      5 of 6 items passed, 1639 s
+         fail opens: 14 of 133260 signal nets open: ...
+   PASS  gatesim      24 of 24 items passed, 1696 s
+
+size, structure, placement, design, crossings, grid, bench, coverage, equiv, corners, power,
+macros and ir passed as well; drc, clocks and the rest had not reported when the run was stopped.
+Setup and data-pin slew passed, so the class rows of ``signoff/pending`` for them failed as rows
+with nothing under them.
+
+The 14 nets were the nets of the four cells that the ECO had swapped (``_111819_``,
+``_111820_``, ``place35156``, ``place30232``): they had wires in ``5_2_route.odb`` and none in
+``5_3_eco.odb``. The ECO's own wire removal had found no net to route, but
+``global_route -end_incremental`` removes the wires of every net on a cell whose master changed,
+a threshold-voltage swap included, so the block went to fill and the GDS with 14 unrouted nets.
+The ECO stage had never run its repair on a signed-off block before (route_r9 and route_r11 ran
+with it off). e34ff32 records which nets have wires before the repair and sends every one that
+has lost them to the ECO router.
+
+At 04:28 the run was stopped, the clone moved to e34ff32 (ECO script only; every earlier stage
+kept by its content stamp) and ``make signoff`` started again; it reran the ECO stage and
+everything after it.
