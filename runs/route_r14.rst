@@ -159,3 +159,31 @@ has lost them to the ECO router.
 At 04:28 the run was stopped, the clone moved to e34ff32 (ECO script only; every earlier stage
 kept by its content stamp) and ``make signoff`` started again; it reran the ECO stage and
 everything after it.
+
+ECO again with e34ff32, and the router's stop
+---------------------------------------------
+
+The ECO stage ran again from 04:28:46. The repair made the same four swaps (-6.9 ps after the setup
+repair) and now sent their nets to the router:
+
+.. code-block:: text
+
+   eco: 0 cells added, 0 moved or resized, 4 threshold-voltage swaps, 0 reconnected in place; 0 nets to route again, 0 of them only for changed pins
+   eco: 14 nets lost their wires in the incremental global route; 14 nets to route again
+   eco: guides kept on 14 nets
+
+The ECO router (its own session, 8 threads, 40 GB) took 43 minutes for its first pass over the
+block (706 violations), 581 after the second, and then stopped at 05:48:33 in its third pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin planar_unit.engine.left_difference\[76\]$_DFF_P_/SI does not have access point
+
+That register is none of the swapped cells. make stopped with the stage failed (no
+``5_3_eco.odb``). With 2 h 20 min of the session left, ``make signoff PNR_ECO=0`` was started at
+05:49 in the same clone: the ECO stage then passes the routed block on unchanged, without the
+four swaps, and fill, the GDS, the views, the sign-off run and the own checks follow. The
+sign-off rows in ``signoff/pending`` were rewritten for that block before its sign-off run: the
+clock-pin slew at TT (62.9 ps on one pin in both modes, read by ``signoff run --only clocks`` on
+the first final block, whose tree the ECO did not touch) and setup at SS; the data-pin slew row
+was dropped, since that item passed in the first sign-off.
