@@ -25,10 +25,10 @@ record no longer holds `recon_ready`. The bench tests `tag67` (run
 four-state run (`make xcheck`) cover both. The change restarts the flow from
 synthesis: run `route_r14` (`runs/route_r14.rst`) is one `make signoff` from a
 clean clone of 6647367 at 8 threads, and the figures below of the stages it
-has ended come from it. Its routed block and sign-off verdict are not in yet,
-so the routed and sign-off figures in the table are those of runs on the RTL
-before 6647367, named with their run, and say so. The commits after 6647367
-change the testbench, the four-state run, the documents and the records only.
+has ended come from it. Its final block is without the ECO's repair (the ECO
+router stopped, see below) and its sign-off run is under way. The commits
+after 6647367 change the testbench, the four-state run, the documents, the
+records and the ECO stage (e34ff32).
 
 No release has been made. The tag `release-1.0` marks commit 3071b73, whose
 `make signoff` (run `route_r13`) ended at its global route when its build
@@ -47,14 +47,14 @@ commit in `runs/runs.csv`.
 | worst setup slack at SS, placed | +75 ps | **+47.0 ps** (28.0 ps short), 18.0% SLVT | `route_r14` |
 | worst setup slack at SS, after the clock tree | -45 ps | -31.2 ps (total -73.6 ps), worst the clock-gate enables of two prediction stores | `route_r14` |
 | worst setup slack at SS, after global-route repair | 0 | **-12.9 ps** on one endpoint (`planar_unit.port_data[76]`, a `recon_data` capture), total -12.9 ps; hold 15.0 ps at FF | `route_r14` |
-| worst setup slack at SS, routed, the flow's extraction (ECO stage) | 0 | run under way; **-63.8 ps** on `route_r11` (RTL before 6647367) | `route_r11` |
-| worst setup slack at SS, routed (sign-off) | 0 | run under way; **-61.0 ps** on 44 endpoints on `route_r11` (RTL before 6647367, ECO repair off) | `route_r11` |
-| worst hold slack (sign-off, func and shift) | 0 | run under way; +3.5 ps on `route_r11` | `route_r11` |
+| worst setup slack at SS, routed, the flow's extraction (ECO stage) | 0 | **-42.1 ps** (total -168.2 ps); +2.7 ps with the ECO's four threshold-voltage swaps, which the final block does not have (the ECO router stopped on DRT-1231) | `route_r14` |
+| worst setup slack at SS, routed (sign-off) | 0 | sign-off of the final block (`make signoff PNR_ECO=0`) under way | `route_r14` |
+| worst hold slack at FF, routed, the flow's extraction | 0 | +4.9 ps (shift crossings +4.9 ps) | `route_r14` |
 | register clock skew at SS, clock tree | 40 ps | **48.4 ps** | `route_r14` |
 | port registers from their mean clock arrival | 45.45 ps | 27.1 ps at the tree stage | `route_r14` |
-| clock-pin slew at TT (sign-off) | 60 ps | run under way; **67.0 ps** on 4 pins on `route_r11` | `route_r11` |
-| data pin slew (sign-off) | 320 ps | run under way; **333.5 ps** on 3 pins on `route_r11` | `route_r11` |
-| routing violations | 0 | run under way; 0 on `route_r11` and `route_r9` | `route_r11` |
+| clock-pin slew at TT (sign-off) | 60 ps | **62.9 ps** on 1 of 14,128 pins (`candidates.candidate[4].list[1].prediction_store.read_done`), both modes | `route_r14` (`signoff run --only clocks` on the first final block; the ECO leaves the tree as it is) |
+| data pin slew (sign-off) | 320 ps | pass | `route_r14` (first sign-off, of the block with the four swaps) |
+| routing violations | 0 | 0 after six router iterations (1 h 30 min at 8 threads, 43.5 GB) | `route_r14` |
 | cells | planned 109,587, size bar 144,000 | 109,494 at synthesis, 119,305 placed | `route_r14` |
 | SRAM macros | 18 | 18 | `route_r14` |
 | decision after the first block, 32x32 CU, six bi-predicted candidates | 800 cycles | 782 | bench `test=workload` (`make ci` on 2e3494a) |
@@ -64,7 +64,7 @@ commit in `runs/runs.csv`.
 | scan | 16 chains | 16 chains of 882 and 883 flops (14,117), 3 lockup latches | `route_r14` (placement) |
 | mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `make ci` on 2e3494a |
 | line and branch coverage | 90% | 99.70% and 99.61% | `signoff run --only coverage` on 2e3494a |
-| sign-off in both modes | SIGNOFF PASS | run under way; **SIGNOFF FAIL** on `route_r11` (RTL before 6647367) | `route_r11` |
+| sign-off in both modes | SIGNOFF PASS | sign-off of the final block under way; the first sign-off, of the block with the ECO's swaps, found its 14 swapped-cell nets open | `route_r14` |
 
 The bench figures come from `make bench` (`signoff run signoff/bouzouki.toml
 --only lock,design,bench`). Two control mutants survive the bench: 93
@@ -84,11 +84,15 @@ block was never taken).
 
 Each open item has its row in `signoff/pending`.
 
-- sign-off of the present RTL: run `route_r14` is under way. The last
-  sign-off, of run `route_r11` on the RTL before 6647367, ended SIGNOFF FAIL
-  on setup (-61.0 ps at SS on 44 endpoints), data-pin slew at SS (3 pins over
-  320 ps) and register clock-pin slew at TT (67.0 ps on 4 pins); its other 25
-  classes passed, hold included
+- sign-off of the present RTL: the final block of run `route_r14` is in its
+  sign-off run (`make signoff PNR_ECO=0`). Its routed block reads -42.1 ps at
+  SS on the flow's extraction, on the write-data registers of one prediction
+  store; the register clock-pin slew at TT is 62.9 ps on one pin
+- the ECO stage: its four threshold-voltage swaps take the routed block to
+  +2.7 ps at SS, but the incremental global route takes the wires of the
+  swapped cells' 14 nets (e34ff32 now routes them again), and the ECO router
+  then stopped on DRT-1231, a pin without an access point on a register that
+  the ECO had not touched, after 1 h 10 min
 - stage margins: synthesis reads +148.3 ps against its +210 ps margin and
   placement +47.0 ps against +75 ps on `route_r14`; the tree's register skew
   is 48.4 ps against its 40 ps target
@@ -98,7 +102,7 @@ Each open item has its row in `signoff/pending`.
   6647367, and failed there (`signoff/pending`); `route_r14` runs them again
 - `make signoff` from a clean checkout has not yet reached its verdict within
   one session; `route_r14` took 1 h 17 min from its start to the end of the
-  global route
+  global route and 2 h 54 min to its first final block
 
 ## Closed
 
