@@ -10,10 +10,11 @@ Yosys and OpenROAD Tcl flow for 909 ps (1.1 GHz) at SS 0.63 V 100 C.
 
 <img src="runs/route.png" alt="routed block" width="420">
 
-The picture is the routed block of run `route_r11` (RTL before 6647367, not
-signed off), drawn from its GDS by `flow/scripts/route_picture.py`: routing
-on M3 to M7 (M5 in red carries the vertical supply straps) inside the die
-outline. `runs/place.png` shows the placed block with its four macro columns.
+The picture is the final block of run `route_r14` (RTL of 6647367, ECO repair
+left out, not signed off), drawn from its GDS by
+`flow/scripts/route_picture.py`: routing on M3 to M7 (M5 in red carries the
+vertical supply straps) inside the die outline. `runs/place.png` shows the
+placed block with its four macro columns.
 
 ## Status
 
