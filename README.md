@@ -49,12 +49,12 @@ commit in `runs/runs.csv`.
 | worst setup slack at SS, after the clock tree | -45 ps | -31.2 ps (total -73.6 ps), worst the clock-gate enables of two prediction stores | `route_r14` |
 | worst setup slack at SS, after global-route repair | 0 | **-12.9 ps** on one endpoint (`planar_unit.port_data[76]`, a `recon_data` capture), total -12.9 ps; hold 15.0 ps at FF | `route_r14` |
 | worst setup slack at SS, routed, the flow's extraction (ECO stage) | 0 | **-42.1 ps** (total -168.2 ps); +2.7 ps with the ECO's four threshold-voltage swaps, which the final block does not have (the ECO router stopped on DRT-1231) | `route_r14` |
-| worst setup slack at SS, routed (sign-off) | 0 | sign-off of the final block (`make signoff PNR_ECO=0`) under way | `route_r14` |
+| worst setup slack at SS, routed (sign-off) | 0 | **-37.9 ps** on 8 of 31,665 endpoints (total -0.150 ns), `candidates.skid_valid` to one prediction store's write-data registers; hold passes at every corner in both modes | `route_r14` (`make signoff PNR_ECO=0`) |
 | worst hold slack at FF, routed, the flow's extraction | 0 | +4.9 ps (shift crossings +4.9 ps) | `route_r14` |
 | register clock skew at SS, clock tree | 40 ps | **48.4 ps** | `route_r14` |
 | port registers from their mean clock arrival | 45.45 ps | 27.1 ps at the tree stage | `route_r14` |
 | clock-pin slew at TT (sign-off) | 60 ps | **62.9 ps** on 1 of 14,128 pins (`candidates.candidate[4].list[1].prediction_store.read_done`), both modes | `route_r14` (`signoff run --only clocks` on the first final block; the ECO leaves the tree as it is) |
-| data pin slew (sign-off) | 320 ps | pass | `route_r14` (first sign-off, of the block with the four swaps) |
+| data pin slew (sign-off) | 320 ps | pass | `route_r14` |
 | routing violations | 0 | 0 after six router iterations (1 h 30 min at 8 threads, 43.5 GB) | `route_r14` |
 | cells | planned 109,587, size bar 144,000 | 109,494 at synthesis, 119,305 placed | `route_r14` |
 | SRAM macros | 18 | 18 | `route_r14` |
