@@ -187,3 +187,56 @@ sign-off rows in ``signoff/pending`` were rewritten for that block before its si
 clock-pin slew at TT (62.9 ps on one pin in both modes, read by ``signoff run --only clocks`` on
 the first final block, whose tree the ECO did not touch) and setup at SS; the data-pin slew row
 was dropped, since that item passed in the first sign-off.
+
+Sign-off of the final block (PNR_ECO=0)
+---------------------------------------
+
+``make signoff PNR_ECO=0`` (05:49:09) passed the routed block on unchanged from the ECO stage
+(05:54), filled it and wrote the GDS (06:04), and ran ``signoff run -j 8 --record`` with the
+pending rows of 9cf413c beside the views, the four-state run, the floorplan check and the own
+checks:
+
+.. code-block:: text
+
+   OPEN  slack        38 of 39 items passed, 1042 s
+         fail setup/func/SS: -0.037879 ns (at least 0), candidates.skid_valid$_SDFF_PP0_/QN to
+              candidates.candidate[0].list[0].prediction_store.macro_write_data[140]$_DFF_P_/D; 8 of 31665 endpoints miss, by 0.1499 ns in all
+   PASS  lvs          7 of 7 items passed, 606 s
+   PASS  electrical   13 of 13 items passed, 1033 s
+   PASS  parasitics   3 of 3 items passed, 1036 s
+   PASS  routing      6 of 6 items passed, 2512 s
+   PASS  drc          3 of 3 items passed, 2558 s
+   OPEN  clocks       14 of 16 items passed, 2895 s
+   SIGNOFF OPEN bouzouki (not signed off): 25 passed; open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The verdict is SIGNOFF OPEN: everything that failed is on the pending list, and the block is not
+signed off. Setup misses by 37.9 ps at SS on 8 endpoints, all on the write-data registers of
+``candidates.candidate[0].list[0].prediction_store`` (the paths that the ECO's swaps had mended),
+and the register clock-pin slew at TT is 62.9 ps on one pin in both modes
+(``candidates.candidate[4].list[1].prediction_store.read_done``). Hold passes at every corner in
+both modes (worst +4.1 ps at FF in shift, +6.4 ps at FF in func). Figures from the report: 58.0 mW,
+static IR drop 1.99% (13.9 mV), clock skew 77.9 ps and port registers within 32.5 ps, utilisation
+55.2%, 1,335 mm of wire, 0 DRC violations; ``runs/signoff.csv`` holds the recorded figures.
+
+Own checks on the final block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state run (``make xcheck``)
+     - pass
+   * - floorplan check
+     - pass
+   * - SLVT share
+     - pass, 21,544 of 128,811 logic cells (16.73%)
+   * - clock slew on every tree pin
+     - fail: 10 of 19,034 tree pins over 60 ps at SS, 4 at TT and FF; worst
+       ``clkbuf_leaf_25_candidates.operand_clock/A`` 89.7 ps at SS, the register pin
+       ``read_done`` above 67.7 ps
+   * - flat timing (the flow's extraction)
+     - fail: setup -42.1 ps at SS func (total -181.6 ps); hold +6.2 ps at FF func, +3.2 ps at FF
+       shift
+   * - SRAM power
+     - pass, 46.14 mW for the 18 macros
