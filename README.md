@@ -24,12 +24,15 @@ finishes once its last final block has been sent, so that a held decision
 record no longer holds `recon_ready`. The bench tests `tag67` (run
 `test=malformed`) and `recon_hold` (run `test=backpressure`) and the
 four-state run (`make xcheck`) cover both. The change restarts the flow from
-synthesis: run `route_r14` (`runs/route_r14.rst`) is one `make signoff` from a
-clean clone of 6647367 at 8 threads, and the figures below of the stages it
-has ended come from it. Its final block is without the ECO's repair (the ECO
-router stopped, see below) and its sign-off run is under way. The commits
-after 6647367 change the testbench, the four-state run, the documents, the
-records and the ECO stage (e34ff32).
+synthesis: run `route_r14` (`runs/route_r14.rst`) is `make signoff` from a
+clean clone of 6647367 at 8 threads, and the figures below come from it. Its
+ECO stage was run again with e34ff32's script and its router then stopped, so
+its final block comes from `make signoff PNR_ECO=0` at e34ff32 (the routed
+block without the ECO's repair). Its sign-off ended **SIGNOFF OPEN**: setup at
+SS misses by 37.9 ps on 8 endpoints and one register clock pin has 62.9 ps of
+slew at TT, both in `signoff/pending`, and the other 25 classes pass. The
+commits after e34ff32 change the records, the README and the pending rows
+only.
 
 No release has been made. The tag `release-1.0` marks commit 3071b73, whose
 `make signoff` (run `route_r13`) ended at its global route when its build
@@ -50,22 +53,27 @@ commit in `runs/runs.csv`.
 | worst setup slack at SS, after global-route repair | 0 | **-12.9 ps** on one endpoint (`planar_unit.port_data[76]`, a `recon_data` capture), total -12.9 ps; hold 15.0 ps at FF | `route_r14` |
 | worst setup slack at SS, routed, the flow's extraction (ECO stage) | 0 | **-42.1 ps** (total -168.2 ps); +2.7 ps with the ECO's four threshold-voltage swaps, which the final block does not have (the ECO router stopped on DRT-1231) | `route_r14` |
 | worst setup slack at SS, routed (sign-off) | 0 | **-37.9 ps** on 8 of 31,665 endpoints (total -0.150 ns), `candidates.skid_valid` to one prediction store's write-data registers; hold passes at every corner in both modes | `route_r14` (`make signoff PNR_ECO=0`) |
-| worst hold slack at FF, routed, the flow's extraction | 0 | +4.9 ps (shift crossings +4.9 ps) | `route_r14` |
+| worst hold slack (sign-off, func and shift) | 0 | pass: +4.1 ps at FF in shift, +6.4 ps at FF in func | `route_r14` |
 | register clock skew at SS, clock tree | 40 ps | **48.4 ps** | `route_r14` |
 | port registers from their mean clock arrival | 45.45 ps | 27.1 ps at the tree stage | `route_r14` |
-| clock-pin slew at TT (sign-off) | 60 ps | **62.9 ps** on 1 of 14,128 pins (`candidates.candidate[4].list[1].prediction_store.read_done`), both modes | `route_r14` (`signoff run --only clocks` on the first final block; the ECO leaves the tree as it is) |
+| clock-pin slew at TT (sign-off) | 60 ps | **62.9 ps** on 1 of 14,128 pins (`candidates.candidate[4].list[1].prediction_store.read_done`), both modes | `route_r14` |
+| clock slew on every tree pin, every corner (own check) | 60 ps | **89.7 ps** at SS on `clkbuf_leaf_25_candidates.operand_clock/A`; 10 of 19,034 pins over at SS, 4 at TT and FF | `route_r14` |
+| port registers from their mean clock arrival (sign-off) | 45.45 ps | 32.5 ps | `route_r14` |
+| flat timing, the flow's extraction (own check) | 0 | **-42.1 ps** at SS func (total -181.6 ps); hold +3.2 ps at FF shift | `route_r14` |
 | data pin slew (sign-off) | 320 ps | pass | `route_r14` |
 | routing violations | 0 | 0 after six router iterations (1 h 30 min at 8 threads, 43.5 GB) | `route_r14` |
-| cells | planned 109,587, size bar 144,000 | 109,494 at synthesis, 119,305 placed | `route_r14` |
+| cells | planned 109,587, size bar 144,000 | 109,494 at synthesis, 119,305 placed, 128,811 final | `route_r14` |
 | SRAM macros | 18 | 18 | `route_r14` |
 | decision after the first block, 32x32 CU, six bi-predicted candidates | 800 cycles | 782 | bench `test=workload` (`make ci` on 2e3494a) |
 | last final block after the first block | 864 cycles | 862 | bench `test=workload` (`make ci` on 2e3494a) |
 | outline | die at most 77,300 um2, fixed | 303.264 x 254.88 um (77,296 um2) | floorplan |
-| SLVT share | 25% of cells | 18.0% of the logic cells placed | `route_r14` |
+| SLVT share | 25% of cells | 16.73% of the final logic cells | `route_r14` (`make check-slvt`) |
 | scan | 16 chains | 16 chains of 882 and 883 flops (14,117), 3 lockup latches | `route_r14` (placement) |
 | mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `make ci` on 2e3494a |
 | line and branch coverage | 90% | 99.70% and 99.61% | `signoff run --only coverage` on 2e3494a |
-| sign-off in both modes | SIGNOFF PASS | sign-off of the final block under way; the first sign-off, of the block with the ECO's swaps, found its 14 swapped-cell nets open | `route_r14` |
+| DRC, LVS (the signoff command's own checks) | clean | pass (0 DRC violations; no opens or shorts) | `route_r14` |
+| static IR drop | 2.5% | 1.99% (13.9 mV), 58.0 mW | `route_r14` (sign-off) |
+| sign-off in both modes | SIGNOFF PASS | **SIGNOFF OPEN** (setup and clock-pin slew open, 25 classes pass) | `route_r14` (`make signoff PNR_ECO=0`) |
 
 The bench figures come from `make bench` (`signoff run signoff/bouzouki.toml
 --only lock,design,bench`). Two control mutants survive the bench: 93
@@ -85,10 +93,14 @@ block was never taken).
 
 Each open item has its row in `signoff/pending`.
 
-- sign-off of the present RTL: the final block of run `route_r14` is in its
-  sign-off run (`make signoff PNR_ECO=0`). Its routed block reads -42.1 ps at
-  SS on the flow's extraction, on the write-data registers of one prediction
-  store; the register clock-pin slew at TT is 62.9 ps on one pin
+- setup at SS: -37.9 ps at sign-off on 8 endpoints of `route_r14`, the
+  write-data registers of one prediction store (`candidates.skid_valid` to
+  `candidate[0].list[0]`); the flow's extraction and the own flat timing read
+  -42.1 ps. The global route had left -12.9 ps, so the routed block lost
+  29.2 ps, as `route_r11` lost 29.0 ps
+- clock slew: 62.9 ps at TT on one register clock pin at sign-off; the own
+  check on every tree pin reads 10 pins over 60 ps at SS, worst 89.7 ps on a
+  leaf buffer's input of `candidates.operand_clock`
 - the ECO stage: its four threshold-voltage swaps take the routed block to
   +2.7 ps at SS, but the incremental global route takes the wires of the
   swapped cells' 14 nets (e34ff32 now routes them again), and the ECO router
@@ -97,13 +109,13 @@ Each open item has its row in `signoff/pending`.
 - stage margins: synthesis reads +148.3 ps against its +210 ps margin and
   placement +47.0 ps against +75 ps on `route_r14`; the tree's register skew
   is 48.4 ps against its 40 ps target
-- the own checks on a routed block (flat timing, clock slew on every tree
-  pin, the RC and slack correlation, the stage margins against the signed-off
-  slack) were last run on `route_r11` and `route_r9`, on the RTL before
-  6647367, and failed there (`signoff/pending`); `route_r14` runs them again
-- `make signoff` from a clean checkout has not yet reached its verdict within
-  one session; `route_r14` took 1 h 17 min from its start to the end of the
-  global route and 2 h 54 min to its first final block
+- the RC and slack correlation and the stage margins against the signed-off
+  slack (`make check-rc`, `make check-stage-margins`) on `route_r14`: see
+  `signoff/pending` and `runs/route_r14.rst`
+- `make signoff` from a clean checkout has not yet reached its verdict in one
+  uninterrupted run within a session: `route_r14` took 2 h 54 min to its
+  first final block, and its ECO stage, run again after the fix of e34ff32,
+  stopped in the router after 1 h 20 min
 
 ## Closed
 
@@ -121,6 +133,12 @@ Each open item has its row in `signoff/pending`.
   routing, the ECO stage, fill, GDS and hand-off views as one scripted flow,
   run by `make signoff`; stages rerun only when the content of their scripts
   or settings changes, so a build folder can outlive its checkout
+- sign-off classes that pass on `route_r14`'s final block: size, structure,
+  placement, design, crossings, grid, bench, coverage, equiv, lvs, power,
+  macros, electrical, parasitics, corners, gatesim, mutants, ir, rtl, routing,
+  drc, exceptions, constrained, sdc and goals, hold in both modes included
+- own checks that pass on it: the four-state Icarus run, the floorplan check,
+  SLVT share (16.73%) and SRAM power (46.14 mW)
 
 ## Building
 
