@@ -89,3 +89,5 @@ route_r14_cts,6647367,cts,-31.2,-73.6,15.0,,,16830.9,128393,"25 min 12 s: 13 gat
 route_r14_grt,6647367,global_route,-12.9,-12.9,15.0,,,16874.8,128808,"26 min 51 s: -141.2 ps (TNS -1,332.4) before repair, useful skew 42 + 2 moves, repaired to 0.0 ps, no cone moved, hold on placement estimates and delay-cell trim leave planar_unit.port_data[76] at -12.9 ps; shift crossings 13.6 -> 16.5 ps at FF; SLVT 16.7%; detailed route started 01:27:48"
 route_r14_route,6647367,route,,,,,0,,,"route stage 1 h 37 min (router 1 h 30 min at 8 threads, peak 43.5 GB): 28,300, 4,073, 2,559, 125, 11, 0 violations over six iterations"
 route_r14_eco,6647367,eco,2.7,0.0,4.9,,,16875.1,128811,"flow extraction: routed -42.1 ps at SS (TNS -168.2; candidate[0].list[0] write-data registers), four threshold-voltage swaps, no net routed again; hold 15.4/14.1/4.9 ps at SS/TT/FF, shift crossings 4.9 ps at FF; 15 min with its report"
+route_r14_eco2,e34ff32,eco,,,,,,,,"ECO again with e34ff32: the same four swaps, 14 nets that the incremental global route had left without wires sent to the router; router pass 1 43 min (706 violations), pass 2 581, then DRT-1231 on planar_unit.engine.left_difference[76] SI (not a touched cell) at 05:48; make stopped"
+route_r14_signoff,e34ff32,signoff,-37.9,-149.9,4.1,,0,16875.1,128811,"make signoff PNR_ECO=0 (routed block without the ECO repair), pending rows of 9cf413c: SIGNOFF OPEN, 25 classes pass; setup -37.9 ps at SS on 8 endpoints (candidate[0].list[0] write data), clock-pin slew 62.9 ps at TT on one pin (both pending); hold +4.1 ps at FF shift; 58.0 mW, IR 1.99%; own checks: flat timing -42.1 ps, clock slew 89.7 ps at SS (10 pins over), SLVT 16.73%, SRAM power 46.14 mW pass"
