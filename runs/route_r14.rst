@@ -240,3 +240,12 @@ Own checks on the final block:
        shift
    * - SRAM power
      - pass, 46.14 mW for the 18 macros
+   * - scan shift simulation of the final netlist
+     - not ended when this record was written (the Icarus run of all 16 chains had run 15
+       minutes at 07:05)
+   * - RC and slack correlation, stage margins against the signed-off slack
+     - not run yet when this record was written (they follow the scan shift in ``make signoff``)
+
+Stage times of the whole run: synthesis to the global route 1 h 17 min, detailed route 1 h 37 min,
+first ECO and finish 18 min, first sign-off stopped after 65 min, second ECO stopped after 80 min,
+the ECO without repair, finish and GDS 15 min, sign-off run 51 min (06:04 to 06:55).

@@ -109,9 +109,11 @@ Each open item has its row in `signoff/pending`.
 - stage margins: synthesis reads +148.3 ps against its +210 ps margin and
   placement +47.0 ps against +75 ps on `route_r14`; the tree's register skew
   is 48.4 ps against its 40 ps target
-- the RC and slack correlation and the stage margins against the signed-off
-  slack (`make check-rc`, `make check-stage-margins`) on `route_r14`: see
-  `signoff/pending` and `runs/route_r14.rst`
+- the scan shift simulation, the RC and slack correlation and the stage
+  margins against the signed-off slack (`make check-scan-shift`,
+  `make check-rc`, `make check-stage-margins`) had not ended on `route_r14`'s
+  final block when these records were written; their last results are those
+  of `route_r9` and `route_r11` on the RTL before 6647367 (`signoff/pending`)
 - `make signoff` from a clean checkout has not yet reached its verdict in one
   uninterrupted run within a session: `route_r14` took 2 h 54 min to its
   first final block, and its ECO stage, run again after the fix of e34ff32,
