@@ -309,11 +309,14 @@ because of three things met on this block:
   the whole block: 36 minutes and about 40 GB at 8 threads on route_r8,
   however few nets changed. It runs alone (``eco_route.tcl``), and the
   repair tries to leave as few nets without wires as it can.
-* A threshold-voltage swap keeps the cell's layout and wires, and every
-  other move costs nets. The setup repair swaps threshold voltage only,
-  unless ``PNR_ECO_SETUP_MOVES`` asks for more; cells that only changed
-  threshold voltage stay locked during legalisation; and when no net lost
-  its wires the router does not run.
+* A threshold-voltage swap keeps the cell's layout, and every other move
+  costs nets. The setup repair swaps threshold voltage only, unless
+  ``PNR_ECO_SETUP_MOVES`` asks for more, and cells that only changed
+  threshold voltage stay locked during legalisation. The incremental global
+  route still takes the wires of every net on a swapped cell (route_r14: 14
+  nets for 4 swaps), so every net that had wires before the repair and has
+  none after it goes to the router. The router is skipped only when no net
+  lost its wires.
 * Only the nets whose pins changed and the nets of new, moved and resized
   cells lose their wires. A cell that only saw one input move to a new net
   keeps its other nets. Each net laid anew beside kept wires still left
