@@ -68,7 +68,7 @@ commit in `runs/runs.csv`.
 | last final block after the first block | 864 cycles | 862 | bench `test=workload` (`make ci` on 2e3494a) |
 | outline | die at most 77,300 um2, fixed | 303.264 x 254.88 um (77,296 um2) | floorplan |
 | SLVT share | 25% of cells | 16.73% of the final logic cells | `route_r14` (`make check-slvt`) |
-| scan | 16 chains | 16 chains of 882 and 883 flops (14,117), 3 lockup latches | `route_r14` (placement) |
+| scan | 16 chains | 16 chains of 882 and 883 flops (14,117), 3 lockup latches; all 16 flush in the scan shift simulation of the final netlist | `route_r14` |
 | mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `make ci` on 2e3494a |
 | line and branch coverage | 90% | 99.70% and 99.61% | `signoff run --only coverage` on 2e3494a |
 | DRC, LVS (the signoff command's own checks) | clean | pass (0 DRC violations; no opens or shorts) | `route_r14` |
@@ -109,11 +109,11 @@ Each open item has its row in `signoff/pending`.
 - stage margins: synthesis reads +148.3 ps against its +210 ps margin and
   placement +47.0 ps against +75 ps on `route_r14`; the tree's register skew
   is 48.4 ps against its 40 ps target
-- the scan shift simulation, the RC and slack correlation and the stage
-  margins against the signed-off slack (`make check-scan-shift`,
-  `make check-rc`, `make check-stage-margins`) had not ended on `route_r14`'s
-  final block when these records were written; their last results are those
-  of `route_r9` and `route_r11` on the RTL before 6647367 (`signoff/pending`)
+- the RC and slack correlation and the stage margins against the signed-off
+  slack (`make check-rc`, `make check-stage-margins`) had not ended on
+  `route_r14`'s final block when these records were written; their last
+  results are those of `route_r9` on the RTL before 6647367
+  (`signoff/pending`)
 - `make signoff` from a clean checkout has not yet reached its verdict in one
   uninterrupted run within a session: `route_r14` took 2 h 54 min to its
   first final block, and its ECO stage, run again after the fix of e34ff32,
@@ -140,7 +140,8 @@ Each open item has its row in `signoff/pending`.
   macros, electrical, parasitics, corners, gatesim, mutants, ir, rtl, routing,
   drc, exceptions, constrained, sdc and goals, hold in both modes included
 - own checks that pass on it: the four-state Icarus run, the floorplan check,
-  SLVT share (16.73%) and SRAM power (46.14 mW)
+  SLVT share (16.73%), SRAM power (46.14 mW) and the scan shift simulation
+  (all 16 chains flush)
 
 ## Building
 
