@@ -224,3 +224,10 @@ and ``recon_hold``, the four-state run's tagged blocks) with an empty ``HOME`` p
 15 s (00:31:09 to 00:43:24), beside the placement and tree stages of run ``route_r14`` at 8
 threads. Bench 40 s, coverage 44 s, mutants 242 s, the generator's equivalence 7 s with its
 failing case; peak memory 3.3 GB.
+
+ECO fix and records
+-------------------
+
+``.ci/run`` on a clean clone of 4090af0 (e34ff32's ECO stage, which ``make ci`` does not run, and
+the records of run ``route_r14``) with an empty ``HOME`` passed in 13 min 31 s (07:05:31 to
+07:19:02), beside the scan shift simulation and the RC check of ``route_r14``.

@@ -242,9 +242,29 @@ Own checks on the final block:
      - pass, 46.14 mW for the 18 macros
    * - scan shift simulation of the final netlist
      - pass, all 16 chains flush (901 bits compared on each, 0 wrong, 0 unknown)
-   * - RC and slack correlation, stage margins against the signed-off slack
-     - not run yet when this record was written (they follow the scan shift in ``make signoff``)
+   * - RC and slack correlation (``check-rc``)
+     - fail: M2 to M6 within 2.9% of extraction, M7 -6.0%, clock nets +6.8% (limit 5%); 51.9%
+       of the 1,000 worst setup endpoints within 15 ps (limit 90%), 14 beyond 40 ps (largest
+       +52.3 ps)
+   * - stage margins against the signed-off -37.9 ps
+     - pass (07:20)
+
+.. code-block:: text
+
+   stage        parasitics         slack  margin     less  difference
+   synthesis    none               148.3   210.0    -61.7       -23.8
+   2_floorplan  none               134.2   195.0    -60.8       -22.9
+   3_place      placement           47.0    75.0    -28.0         9.9
+   4_cts        placement          -97.9   -45.0    -52.9       -15.0
+   5_1_grt      global_routing     -14.4     0.0    -14.4        23.5
+   5_2_route    extracted          -42.1     0.0    -42.1        -4.2
+   stage margins: pass
+
+Every stage's slack less its margin is within 25 ps of the signed-off slack. The tree stage reads
+-97.9 ps here, on placement estimates of its checkpoint, where the stage itself printed -31.2 ps.
+``make signoff`` ended at 07:20:38 with exit
+status 2, from the own checks that failed (clock slew, flat timing, RC correlation).
 
 Stage times of the whole run: synthesis to the global route 1 h 17 min, detailed route 1 h 37 min,
 first ECO and finish 18 min, first sign-off stopped after 65 min, second ECO stopped after 80 min,
-the ECO without repair, finish and GDS 15 min, sign-off run 51 min (06:04 to 06:55).
+the ECO without repair, finish and GDS 15 min, sign-off run 51 min (06:04 to 06:55), the own checks and the stage margins to 07:20.
