@@ -91,7 +91,8 @@ block was never taken).
 
 ## Open
 
-Each open item has its row in `signoff/pending`.
+The sign-off and own-check items among these have their rows in
+`signoff/pending`.
 
 - setup at SS: -37.9 ps at sign-off on 8 endpoints of `route_r14`, the
   write-data registers of one prediction store (`candidates.skid_valid` to
@@ -106,9 +107,9 @@ Each open item has its row in `signoff/pending`.
   swapped cells' 14 nets (e34ff32 now routes them again), and the ECO router
   then stopped on DRT-1231, a pin without an access point on a register that
   the ECO had not touched, after 1 h 10 min
-- stage margins: synthesis reads +148.3 ps against its +210 ps margin and
-  placement +47.0 ps against +75 ps on `route_r14`; the tree's register skew
-  is 48.4 ps against its 40 ps target
+- stage slack against the margin table: synthesis reads +148.3 ps against
+  its +210 ps margin and placement +47.0 ps against +75 ps on `route_r14`;
+  the tree's register skew is 48.4 ps against its 40 ps target
 - the RC and slack correlation on `route_r14`: M7 -6.0% and clock nets +6.8%
   from extraction (limit 5%), and 51.9% of the 1,000 worst setup endpoints
   within 15 ps (limit 90%), 14 beyond 40 ps
