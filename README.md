@@ -112,7 +112,7 @@ The sign-off and own-check items among these have their rows in
   the tree's register skew is 48.4 ps against its 40 ps target
 - the RC and slack correlation on `route_r14`: M7 -6.0% and clock nets +6.8%
   from extraction (limit 5%), and 51.9% of the 1,000 worst setup endpoints
-  within 15 ps (limit 90%), 14 beyond 40 ps
+  within 15 ps (limit 90%), 14 beyond 40 ps (`runs/correlation.rst`)
 - `make signoff` from a clean checkout has not yet reached its verdict in one
   uninterrupted run within a session: `route_r14` took 2 h 54 min to its
   first final block, and its ECO stage, run again after the fix of e34ff32,
