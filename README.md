@@ -31,7 +31,7 @@ its final block comes from `make signoff PNR_ECO=0` at e34ff32 (the routed
 block without the ECO's repair). Its sign-off ended **SIGNOFF OPEN**: setup at
 SS misses by 37.9 ps on 8 endpoints and one register clock pin has 62.9 ps of
 slew at TT, both in `signoff/pending`, and the other 25 classes pass. The
-commits after e34ff32 change the records, the README and the pending rows
+commits after e34ff32 change the records, the documents and the pending rows
 only.
 
 No release has been made. The tag `release-1.0` marks commit 3071b73, whose
